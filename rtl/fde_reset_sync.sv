@@ -1,0 +1,19 @@
+// Reset synchronizer: active-low pin in, synchronous active-high reset out
+module fde_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst
+);
+
+  logic sync_stage1;
+  logic sync_stage2;
+
+  // The pin is sampled like data, so the domain's clock must run while it is held.
+  always_ff @(posedge clk) begin
+    sync_stage1 <= ~rst_n;
+    sync_stage2 <= sync_stage1;
+  end
+
+  assign rst = sync_stage2;
+
+endmodule
