@@ -1,0 +1,162 @@
+=====================
+Design review
+=====================
+
+The plan was reviewed against the requirements by readers who had no part in it. They worked concrete cases through
+normal operation, limits, mode changes and the budgets, and reported only faults they could show. R1 to R15 come from
+the first review of the plan. R16 to R19 come from a second review, and every one of them showed a real fault, which
+the plan now fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A core reset lands in mid-block with the first FFT stage's counter at 100. Valid drops, the stage's clock gate
+       closes, and the synchronous reset never gets an edge. After the restart the butterflies begin at sample 24
+       instead of 128 and every later block is misframed.
+     - fatal
+     - Every clock gate's enable includes its domain's synchronized reset.
+     - ``test=reset_core``, ``test=reset_rx``, ``test=reset_mem`` in mid-traffic, on RTL and on the netlists in the
+       sign-off run, and the four-state reset simulation
+   * - R2
+     - Both bands arrive within 100 ps but cross into the core a cycle apart in either order, so pairing by frame
+       index gives L[n] with H[n+8] depending on which band locks last. At bin 80 that is 5 pi of phase and the bands
+       cancel, and pilots 32 bins apart see a full turn, so the tracker cannot notice.
+     - serious
+     - Once both bands lock, each band-A frame is paired with the band-B frame that completes within 5 core cycles,
+       for the whole record. ``PAIR_OFFSET`` and ``FIRST_FRAME`` show the result.
+     - ``test=framing`` with both lock orders and skews up to one forwarded-clock period
+   * - R3
+     - At p = 69 the W256 multiplier needs table entry 10 while the W64 multiplier needs entry 24 in the same cycle.
+       A single-port table would need about 369 reads per 256 cycles.
+     - serious
+     - The table feeds only the W256 multiplier. W64 and W16 use constants in logic.
+     - ``test=workload`` bit-exact, transform impulse and tone cases in ``tests/model/``
+   * - R4
+     - With identity calibration and a tracked advance of 0.5 sample, the kernel gets a tap of -0.21 at n = -1, so
+       output 255 of every block takes 0.21 of a sample from the block's start. An advance of 2 samples builds
+       outputs 254 and 255 from the wrong samples.
+     - serious
+     - Both calibration functions carry a 32-sample bulk delay, and the tracked delay is clamped inside the discard
+       margin. Model and bench use the same convention.
+     - ``test=pilot`` with delay steps of both signs up to the clamp, bit-exact and against the floating-point
+       stitch in ``tests/model/``
+   * - R5
+     - With a four-cycle core reset, the rx side sees the flush only at 6.34 ns, after the core has left reset with
+       the old write pointer. The core reads stale words and the rx side reports a false overflow.
+     - serious
+     - A side leaves its flush only once the other side's state allows it (see R17), and a reset lasts at least
+       10 ns.
+     - ``test=reset_core``, ``test=reset_rx`` at minimum width in mid-traffic, no stale word and no overflow
+   * - R6
+     - A four-cycle rxa reset loses 5 to 7 words, so band A falls one or two frames behind band B for the rest of the
+       record, with nothing to show it.
+     - serious
+     - Such a reset, or a loss of lock, ends the record with a flush and sets ``record_error``. The band's deframer
+       resets and the bands pair again only on a new start.
+     - ``test=reset_rx`` in mid-record, ``test=framing`` with a frame-lane disturbance
+   * - R7
+     - After a stop, the delay feedback stages emit the second half of the last block only while another block
+       enters, so none of its 192 samples appear. Flushing with plain zero blocks pulls a 90 degree estimate to 51.
+     - serious
+     - Two flush blocks carry a tag that the output stage and tracker ignore. ``busy`` stays set and the tables are
+       refused until the flush is done.
+     - ``test=stop_flush``, 192N samples after N blocks, unchanged estimates, a table write refused during the
+       flush
+   * - R8
+     - With D = 30 and pilots 64 and 96 in slots 2 and 6, the update stands at cycle 27 and block b is rotated with
+       its own estimate. With pilots 126 and 127 it is rotated with the one before, so no bit-exact model can follow.
+     - serious
+     - Each estimate carries its block number and applies from the first bin of block b+1. D is at least 19, so the
+       latest pilot (slot 254, 21 cycles) is always in time.
+     - ``test=pilot`` at the earliest and latest slots, the tracker's 21-cycle assertion
+   * - R9
+     - ``mem_clk`` registers at 262 ps in the west and spread to 338 ps in the east meet 300 +/- 40 ps and 80 ps of
+       skew, yet the latest port register is 57 ps from the mean, beyond sign-off's 50 ps.
+     - serious
+     - The 514 bus registers and the ``out_*`` registers are built to within 25 ps of their clock's mean at SS and
+       FF.
+     - the project's clock script at SS and FF, the sign-off run's clocks check
+   * - R10
+     - An engine taking 262 cycles a block still keeps up with 720 MS/s (266.7 cycles a block) and passes a 719.5
+       goal. A 10-block window fails a correct design at 719.46.
+     - serious
+     - A capacity run at 748.8 MS/s (468 MHz forwarded clocks) with a goal of 748, and a workload window of at least
+       12 blocks.
+     - ``test=workload``, ``test=capacity``
+   * - R11
+     - The locked ceiling of 100,000 cells is twice the planned 50,000, so a netlist far over plan passes.
+     - raised
+     - No change. 50,000 is an estimate that ``WORD_BITS`` is chosen to meet, synthesis settings alone move the count
+       by half, and the ceiling only stops a runaway. The measured count is reported against 50,000.
+     - cell counts for each ``WORD_BITS`` tried in the run table, the sign-off size check
+   * - R12
+     - Slot pair 0 carries bins 0 and 128, which need two calibration rows and two bins in one pair of cycles.
+     - minor
+     - Rows 0 and 128 are read in slots 0 and 1. L and H are real at those bins and are not doubled.
+     - ``test=workload`` and ``test=fullscale`` with DC and Nyquist content, ``tests/model/``
+   * - R13
+     - The 64-bit calibration row has no write mask, so two 32-bit register writes cannot each write half a row.
+     - minor
+     - Word 0 is staged and the row is written with word 1. Both word orders and read-back are defined in the
+       interface specification.
+     - ``test=registers``, rows written and read back in both orders
+   * - R14
+     - The overlap buffer holds exactly one block. If a block's first read comes 4 or more cycles after its last row
+       write, the next frame overwrites overlap samples not yet read.
+     - minor
+     - The read starts within 3 cycles, and an assertion checks that no write hits an unread row.
+     - the overlap buffer's write-after-read assertion in every run, ``test=capacity``
+   * - R15
+     - The kit's SRAM views already carry about 2.7 mW (one clock) or 5.4 mW (two clocks) of internal power at
+       1 GHz, and sign-off adds the 1.5 mW per SRAM on top.
+     - minor
+     - To confirm. Each SRAM's power is read from the first power run, and if it exceeds 1.5 mW sign-off gets
+       run-time views without internal power.
+     - the sign-off run's power check
+   * - R16
+     - The tracked delay was clamped only against an advance. A high-band kernel with taps 16 to 48, retarded by 24
+       samples, has taps 40 to 72, so output 64 needs input -8 and gets sample 248 of the same block. Outputs 64 to
+       71 of every block are wrong, and a model with the same clamp agrees.
+     - serious
+     - The plan did not hold. Fixed with a clamp in both directions, ``|SLOPE| <= DELAY_LIMIT``, and a stated
+       kernel half-width for calibration of ``32 - DELAY_LIMIT/256`` samples (16 at reset).
+     - ``test=pilot`` at both limits, the model against linear convolution at both limits in ``tests/model/``
+   * - R17
+     - After ``rxa_rst_n`` alone, each side of the FIFO waited for the other's flush to drop, so neither left and
+       the band stayed dead. Exchanging raw resets instead leaves the core one or two cycles to see the pointer at
+       zero, and missing them fills the FIFO so the pointer never reads zero again.
+     - fatal
+     - The plan did not hold. Fixed by ordering the exit. The read side leaves first, once the rx reset is low, the
+       write side is in flush and the write pointer reads zero. The write side leaves last, after it has seen the
+       read side's flush rise and fall, and holds its pointer at zero until then.
+     - ``test=reset_rx`` and ``test=reset_core`` at minimum width and at several clock phases
+   * - R18
+     - With the phase referenced to bin 0, pilots 95 and 105 and a true delay of 2.56 samples, one block at loop
+       gain 1/2 gives a delay of 1.28 and a phase of 0, so bin 100 is rotated by 180 degrees and the bands cancel.
+       At gain 1/16 the error stays above 90 degrees for about 17 blocks.
+     - serious
+     - The plan did not hold. Fixed by referencing the phase to the pilots' midpoint, so the rotation at bin k is
+       ``PHASE + (k - (PILOT1+PILOT2)/2) * SLOPE``, smoothed and clamped in that form. ``PHASE`` reads at the
+       midpoint.
+     - ``test=pilot`` with this case, the model against the floating-point stitch in ``tests/model/``
+   * - R19
+     - A master at 50 MHz writes a start and the slice acknowledges, then ``core_rst_n`` is asserted for 12 ns before
+       the master has seen ``reg_ack``. After release the slice sees ``reg_req`` still high and starts a record
+       again, or the master sees two acknowledges for one request.
+     - serious
+     - The plan did not hold. Fixed by making a core reset abort the access. The master holds ``reg_req`` low before
+       and through the reset, and the port executes nothing after a reset until it has seen ``reg_req`` low.
+     - ``test=reset_core`` with a request held across the reset, ``test=registers`` with an access in the first
+       cycle after a core reset
+
+Three smaller points were noted without a finding. A frame that starts on a falling edge needs a one-UI realignment in
+the deframer. Forwarded-clock trees on RVT alone reach about 160 ps at SS, so they use LVT or SLVT buffers. The
+specification now states how many cycles after a reset's assertion the outputs go quiet, and the formats of a weight,
+a twiddle and a calibration value of 1.0.
