@@ -1,0 +1,42 @@
+# fde_slice: model, bench, layout and sign-off
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/fde_slice.toml
+SIGNOFF_CPUS ?= 4
+
+.PHONY: all cases test-model test-units bench mutants coverage early ci signoff
+
+all: place
+
+include tools/flow.mk
+
+# reference model and the bench's vectors
+cases:
+	$(PYTHON) model/make_cases.py
+
+test-model:
+	$(PYTHON) -m pytest -q tests/model
+
+test-units:
+	tests/unit/fft/run.sh 12
+	$(MAKE) -C tests/unit/freq all
+	tests/unit/front/run.sh
+
+# sign-off groups that need only the sources
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CPUS) --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants -j $(SIGNOFF_CPUS) --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(SIGNOFF_CPUS) --out build/signoff/coverage
+
+# constraints and taps on the placed design
+early: $(FLOW_PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_DEF) -j $(SIGNOFF_CPUS)
+
+ci:
+	.ci/run

@@ -1,0 +1,58 @@
+# fde_slice on the ORFS flow, settings by stage
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = fde_slice
+export DESIGN_NICKNAME = fde_slice
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/fde_slice.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# cells: RVT gives taps, fill and ties; LVT and SLVT serve where timing needs them
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and the platform's own list would bar the scan flops.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+
+# SRAMs
+SRAM_MASTERS = fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x64 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(foreach master,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# routing: signals on M1 to M7, M8 and M9 carry supply only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_ASPECT = 2
+export PRE_FLOORPLAN_TCL = $(FLOW_BUILD)/floorplan/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_BUILD)/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_band.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+export CAPTURE_STAGE1_CELLS = u_capture_bus.stage1_*
+export CAPTURE_STAGE2_CELLS = u_capture_bus.cap_out_*
+export SCAN_CHAINS = core_clk 12 mem_clk 2 rxa_clk 1 rxb_clk 1
+export SYNCHRONIZER_FIRST_STAGES = *sync_stage1*
+export PLACED_DEF = $(FLOW_BUILD)/fde_slice.placed.def
+export PLACED_NETLIST = $(FLOW_BUILD)/fde_slice.placed.v
+export SKIP_REPORT_METRICS = 1
