@@ -1,0 +1,41 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst at the slow corner (SS) for setup and at the
+fast corner (FF) for hold, in func mode, in ps; before the clock tree the clocks are ideal and the wires
+estimated. Area is standard-cell area in um2 without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 9 9 9 9 8 10 20
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - word-bits
+     - 5e8a9a9
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
+     - `word_bits.rst <word_bits.rst>`_
+   * - placed-w12
+     - 5e8a9a9
+     - detailed placement
+     - +15.0
+     - 0
+     - -6.3
+     - n/a
+     - n/a
+     - 7,736
+     - `placed_w12.rst <placed_w12.rst>`_
