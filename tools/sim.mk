@@ -10,7 +10,7 @@ SIM_SYNTH_NETLIST ?= build/flow/synth/fde_slice.v
 SIM_PLACED_NETLIST ?= build/flow/fde_slice.placed.v
 SIM_SCAN_CHAINS ?= build/flow/scan_chains.tsv
 
-# The kit models RVT cells only; the LVT and SLVT cells are wrappers around them, written at run time.
+# The kit has models of its RVT cells only, so the LVT and SLVT cells get wrappers written at run time.
 SIM_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_RVT_MODELS := $(sort $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_*_RVT_*.v))
 SIM_CELL_MODELS := $(SIM_RVT_MODELS) $(SIM_CELL_DIR)/empty.v
