@@ -6,11 +6,12 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fde_slice.toml
 SIGNOFF_CPUS ?= 4
 
-.PHONY: all cases test-model test-units bench mutants coverage early ci signoff
+.PHONY: all cases test-model test-units bench mutants coverage early check-cells ci
 
 all: place
 
 include tools/flow.mk
+include tools/sim.mk
 
 # reference model and the bench's vectors
 cases:
@@ -37,6 +38,10 @@ coverage:
 # constraints and taps on the placed design
 early: $(FLOW_PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_DEF) -j $(SIGNOFF_CPUS)
+
+# SLVT share, utilization and outline of the placed design
+check-cells: $(FLOW_PLACED_DEF)
+	$(PYTHON) scripts/check_cells.py --def $(FLOW_PLACED_DEF) --lef $(FLOORPLAN_LEFS) --report build/checks/cells.txt
 
 ci:
 	.ci/run

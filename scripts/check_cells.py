@@ -79,7 +79,7 @@ def main():
     if unknown:
         sys.exit(f"check_cells: no LEF for {', '.join(unknown[:5])}")
 
-    # Standard cells are the logic and tie cells; taps, fill and decaps only stand in the rows.
+    # Standard cells are the logic and tie cells. Taps are counted apart, fill and decaps not at all.
     flavours = Counter()
     flavour_area = Counter()
     taps = macros = 0
