@@ -39,3 +39,42 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# resets: each pin has its own two-flop synchronizer in every domain that it reaches
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mem_rst_n", "rxa_rst_n", "rxb_rst_n"]
+reason = "asynchronous reset pins; each is synchronized in its own domain, and an rx reset is also brought into core_clk for the FIFO flush and the record error"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_regport.u_request_sync.sync_stage1"]
+reason = "four-phase request from the asynchronous register master"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held stable by the master from before reg_req rises until reg_ack rises, and sampled only after the synchronized request has risen"
+
+# receive FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_a.u_fifo.write_pointer_gray", "u_rx_b.u_fifo.write_pointer_gray", "u_rx_a.u_fifo.read_pointer_gray", "u_rx_b.u_fifo.read_pointer_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_a.u_fifo.write_flush", "u_rx_b.u_fifo.write_flush", "u_rx_a.u_fifo.read_flush", "u_rx_b.u_fifo.read_flush"]
+reason = "flush handshake levels between the write and read sides"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_a.u_fifo.overflow_rx", "u_rx_b.u_fifo.overflow_rx"]
+reason = "sticky overflow level, read in status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_a.u_fifo.g_entry[*].entry_data", "u_rx_b.u_fifo.g_entry[*].entry_data"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
