@@ -62,7 +62,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -110,7 +110,8 @@
       "+test=pilot",
       "+test=framing",
       "+test=fullscale",
-      "+test=stop_flush"
+      "+test=stop_flush",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/plan.rst",

@@ -113,6 +113,12 @@ def build_pilot_high(word_bits):
     return step_case("pilot_high", 1603, settings, 70 / 360, (-0.5, 6.25), 5)
 
 
+def build_pilot_reversed(word_bits):
+    # In slot order bin 6 (slot 96) comes before bin 1 (slot 128), so PILOT2 arrives first.
+    settings = Settings(pilot1=1, pilot2=6, span_inv=13107, gain_shift=1, delay_limit=2048)
+    return step_case("pilot_reversed", 1604, settings, -110 / 360, (2.5, -4.0), 6)
+
+
 # Full scale
 
 def square_wave(t, period, high=511, low=-512):
@@ -183,6 +189,7 @@ BUILDERS = {
     "workload": build_workload,
     "pilot_low": build_pilot_low,
     "pilot_high": build_pilot_high,
+    "pilot_reversed": build_pilot_reversed,
     "fullscale": build_fullscale,
     "impulse": build_impulse,
 }

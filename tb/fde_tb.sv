@@ -8,6 +8,10 @@ module fde_tb;
   localparam int MAX_BLOCKS = 4096;
   localparam int BLOCK_SAMPLES = 192;
 
+  // Both bands lock on their frame 3, within a period of each other, so band A's frame 4 is the
+  // first to complete with both locked.
+  localparam int FIRST_PAIRED_FRAME = 4;
+
   // register map
   localparam logic [9:0] CTRL = 10'h000;
   localparam logic [9:0] STATUS = 10'h001;
@@ -67,6 +71,13 @@ module fde_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+  // the clocks that the core and the capture bus run on, scan_clk in scan mode
+  logic         core_root;
+  logic         bus_clock;
+
+  assign core_root = scan_mode ? scan_clk : core_clk;
+  assign bus_clock = scan_mode ? scan_clk : mem_clk;
+
   fde_slice dut (
     .core_clk        (core_clk),
     .mem_clk         (mem_clk),
@@ -113,7 +124,7 @@ module fde_tb;
   );
 
   fde_tb_capture capture (
-    .mem_clk       (mem_clk),
+    .mem_clk       (bus_clock),
     .mem_rst_n     (mem_rst_n),
     .cap_in_data   (cap_in_data),
     .cap_in_valid  (cap_in_valid),
@@ -126,6 +137,8 @@ module fde_tb;
   real   core_period;
   real   mem_period;
   real   rx_period;
+  real   scan_period;
+  real   root_period;
   bit    clocks_on;
   int    errors;
 
@@ -167,8 +180,19 @@ module fde_tb;
     end
   end
 
+  // scan_clk only in scan mode, with its rising edges well clear of core_clk's
   initial begin
     scan_clk = 1'b0;
+    wait (clocks_on);
+    if (scan_mode) begin
+      #2.25;
+      forever begin
+        scan_clk = 1'b1;
+        #(scan_period / 2.0);
+        scan_clk = 1'b0;
+        #(scan_period / 2.0);
+      end
+    end
   end
 
   // core reset as the logic sees it: two synchronizer edges, then reset from the third
@@ -184,7 +208,7 @@ module fde_tb;
     core_known = 1'b0;
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge core_root) begin
     core_in_reset = core_sync_second;
     if (core_in_reset)
       core_known = 1'b1;
@@ -201,6 +225,8 @@ module fde_tb;
   int          valid_in_block;
   bit          accept_outputs;
   int          protocol_errors;
+  logic [11:0] held_sample;
+  bit          held_known;
 
   initial begin
     seen_count = 0;
@@ -208,6 +234,7 @@ module fde_tb;
     valid_in_block = 0;
     accept_outputs = 1'b0;
     protocol_errors = 0;
+    held_known = 1'b0;
   end
 
   task automatic clear_outputs();
@@ -224,8 +251,22 @@ module fde_tb;
       errors++;
   endtask
 
+  // out_sample holds the last sample while out_valid is low. A core reset may load it with a
+  // sample that never shows, so the held value is known again only from the next sample.
+  always @(negedge core_root) begin
+    if (core_rst_n !== 1'b1 || core_in_reset) begin
+      held_known = 1'b0;
+    end else if (out_valid === 1'b1) begin
+      held_sample = out_sample;
+      held_known = 1'b1;
+    end else if (held_known && out_sample !== held_sample) begin
+      protocol_error($sformatf("out_sample changed from %h to %h while out_valid was low", held_sample, out_sample));
+      held_sample = out_sample;
+    end
+  end
+
   // output port, judged half a cycle after each edge
-  always @(negedge core_clk) begin
+  always @(negedge core_root) begin
     if (core_known && core_in_reset) begin
       accept_outputs = 1'b0;
       if (out_valid !== 1'b0 || out_block_start !== 1'b0)
@@ -609,6 +650,9 @@ module fde_tb;
     else
       fail($sformatf("FIRST_FRAME %0d is outside the model's candidates %0d to %0d", first_frame,
                      first_candidate, first_candidate + candidates - 1));
+    if (first_frame != FIRST_PAIRED_FRAME)
+      fail($sformatf("FIRST_FRAME %0d, expected band A's frame %0d, the first to complete after both bands locked",
+                     first_frame, FIRST_PAIRED_FRAME));
     $display("paired: FIRST_FRAME %0d, PAIR_OFFSET %0d", first_frame, pair_offset);
   endtask
 
@@ -774,14 +818,14 @@ module fde_tb;
 
   // resets at a quarter cycle after an edge of their own clock, so that edge counts are exact
   task automatic core_reset_assert();
-    @(posedge core_clk);
-    #(core_period / 4.0);
+    @(posedge core_root);
+    #(root_period / 4.0);
     core_rst_n = 1'b0;
   endtask
 
   task automatic core_reset_release();
-    @(posedge core_clk);
-    #(core_period / 4.0);
+    @(posedge core_root);
+    #(root_period / 4.0);
     core_rst_n = 1'b1;
   endtask
 
@@ -1107,10 +1151,64 @@ module fde_tb;
     stop_frames();
     check_register(STATUS, 32'h0, "STATUS after the lanes went idle");
 
-    // a fresh record with the tables kept from before the reset
+    // a core reset in a pause of the output, while every stage waits for the next block
+    apply_config(1'b1);
+    arm_record();
+    start_frames(1'b0, 1'b0, 0.1);
+    wait_paired();
+    wait_blocks(3);
+    wait_output_pause();
+    core_reset_minimum();
+    check_prefix("record cut by a core reset in an output pause");
+    accept_outputs = 1'b0;
+    stop_frames();
+    #100.0;
+    check_core_reset_values("after a core reset in an output pause");
+
+    // a core reset while a calibration read is in flight, with the request held across it
+    begin
+      logic [31:0] row_word;
+      if (!configured_value(CAL + 10'd81, row_word))
+        fail("the workload configuration does not write calibration row 40");
+      reg_write = 1'b0;
+      reg_addr = CAL + 10'd81;
+      #0.2;
+      reg_req = 1'b1;
+      @(posedge core_clk);
+      @(posedge core_clk);
+      core_reset_minimum();
+      wait_ack(1'b1, 100.0, acknowledged);
+      if (acknowledged)
+        fail("reg_ack for a calibration read held across a core reset");
+      reg_req = 1'b0;
+      #(5.0 * core_period);
+      check_register(CAL + 10'd81, row_word, "calibration row 40 word 1 after a read cut by a core reset");
+      check_core_reset_values("after a core reset during a calibration read");
+    end
+
+    // a fresh record with the tables kept from before the resets
     clear_outputs();
     apply_config(1'b1);
-    full_record("record after a core reset", 1'b0, 1'b0, -0.4, case_blocks);
+    full_record("record after core resets", 1'b0, 1'b0, -0.4, case_blocks);
+  endtask
+
+  // first cycle of a pause in the output after a long run of samples
+  task automatic wait_output_pause();
+    int run;
+    real limit;
+    run = 0;
+    limit = $realtime + 3000.0;
+    while ($realtime < limit) begin
+      @(negedge core_clk);
+      if (out_valid === 1'b1)
+        run++;
+      else if (run >= 32)
+        break;
+      else
+        run = 0;
+    end
+    if (run < 32 || out_valid !== 1'b0)
+      fail("no pause in the output to reset in");
   endtask
 
   // every sample so far must match the model, however many there are
@@ -1295,6 +1393,59 @@ module fde_tb;
 
     // and the next record locks again
     full_record("record after a loss of lock", 1'b0, 1'b0, 0.3, case_blocks);
+
+    check_lock_count(1'b0);
+    check_lock_count(1'b1);
+  endtask
+
+  // bursts of frames on one band, the other band idle
+  function automatic longint burst_edge(bit band_is_b, real after_ns);
+    if (band_is_b)
+      return band_b.edge_at_or_after(after_ns, 1'b0);
+    return band_a.edge_at_or_after(after_ns, 1'b0);
+  endfunction
+
+  task automatic send_burst(bit band_is_b, longint edge_number, int count);
+    if (band_is_b)
+      band_b.send_frames(edge_number, count);
+    else
+      band_a.send_frames(edge_number, count);
+    while (band_is_b ? !band_b.idle() : !band_a.idle())
+      #(rx_period);
+  endtask
+
+  // Lock comes with the fourth good frame and no earlier. Three good frames followed by idle lanes
+  // lock nothing, whether the deframer hunted through an even or an odd number of words before
+  // them, and four lock and then lose lock on the idle frame after them, which ends the record.
+  task automatic check_lock_count(bit band_is_b);
+    string what;
+    longint first;
+    logic [31:0] status;
+    what = band_is_b ? "band B" : "band A";
+
+    // burst starts 30 and then 31 periods apart
+    arm_record();
+    first = burst_edge(band_is_b, $realtime + 2.0 * rx_period);
+    send_burst(band_is_b, first, 3);
+    send_burst(band_is_b, first + 60, 3);
+    send_burst(band_is_b, first + 122, 3);
+    #(10.0 * rx_period);
+    read_status(status);
+    if (status !== 32'h1 << BUSY)
+      fail($sformatf("%s: STATUS %s after bursts of three frames, only busy expected", what, hex32(status)));
+
+    send_burst(band_is_b, burst_edge(band_is_b, $realtime + 2.0 * rx_period), 4);
+    poll_status(32'h1 << RECORD_ERROR, 32'h1 << RECORD_ERROR, 1000.0,
+                {what, ": lock on the fourth frame, lost on the idle frame after it"}, status);
+    poll_status(32'h1 << BUSY, 32'h0, 6000.0, {what, ": flush after the loss of lock"}, status);
+    read_status(status);
+    if (status !== 32'h1 << RECORD_ERROR)
+      fail($sformatf("%s: STATUS %s after the loss of lock, only record_error expected", what, hex32(status)));
+    check_register(CTRL, 32'h0, {what, ": CTRL after the loss of lock"});
+    check_register(BLOCK_COUNT, 32'h0, {what, ": BLOCK_COUNT of a record that never paired"});
+    reg_write32(STATUS, 32'h1 << RECORD_ERROR);
+    accept_outputs = 1'b0;
+    $display("%s: no lock after three good frames, lock on the fourth", what);
   endtask
 
   task automatic test_stop_flush();
@@ -1317,6 +1468,21 @@ module fde_tb;
     arm_record();
     start_frames(1'b0, 1'b0, 0.25);
     wait_paired();
+
+    // a start while the record runs changes nothing
+    wait_blocks(2);
+    reg_write32(CTRL, 32'h1);
+    check_register(CTRL, 32'h1, "CTRL after a start written while running");
+    check_register(FIRST_FRAME, 32'(first_frame), "FIRST_FRAME after a start written while running");
+    check_register(PAIR_OFFSET, 32'(pair_offset & 8'hFF), "PAIR_OFFSET after a start written while running");
+    reg_read32(BLOCK_COUNT, status);
+    if (status < 2)
+      fail($sformatf("BLOCK_COUNT %0d after a start written while running, the record's count restarted",
+                     status));
+    read_status(status);
+    if (status !== (32'h1 << BUSY | 32'h1 << LOCK_A | 32'h1 << LOCK_B | 32'h1 << PAIRED))
+      fail($sformatf("STATUS %s after a start written while running", hex32(status)));
+
     stop_record(case_blocks, started);
     read_status(status);
     if (status[BUSY] !== 1'b1)
@@ -1333,6 +1499,8 @@ module fde_tb;
     wait_idle(6000.0);
     check_outputs(started, "stop after the model's blocks");
     check_estimates("stop after the model's blocks");
+    check_register(CTRL, 32'h0, "CTRL after the flush, the start written during it not remembered");
+    check_register(BLOCK_COUNT, 32'(started), "BLOCK_COUNT after a start written during the flush");
     read_status(status);
     if (status !== (32'h1 << TABLE_ERROR | 32'h1 << PAIRED))
       fail($sformatf("STATUS %s after the flush, table_error expected", hex32(status)));
@@ -1350,6 +1518,59 @@ module fde_tb;
 
     // stop early: exactly the first blocks of the model's output
     full_record("stop after 3 blocks", 1'b0, 1'b0, -0.25, 3);
+  endtask
+
+  // In scan mode the register port's outputs move only with a rising edge of scan_clk.
+  realtime scan_rise_time;
+  int      scan_port_changes;
+
+  initial begin
+    scan_rise_time = 0.0;
+    scan_port_changes = 0;
+  end
+
+  always @(posedge scan_clk) begin
+    scan_rise_time = $realtime;
+  end
+
+  always @(reg_ack or reg_rdata) begin
+    if (scan_mode && core_known) begin
+      scan_port_changes++;
+      if ($realtime - scan_rise_time > 0.2)
+        fail($sformatf("reg_ack %b, reg_rdata %s changed %0.3f ns after the last rising edge of scan_clk", reg_ack,
+                       hex32(reg_rdata), $realtime - scan_rise_time));
+    end
+  end
+
+  // register accesses and capture bus traffic with every clock taken from scan_clk
+  task automatic test_scan_clock();
+    real limit;
+
+    check_register(CTRL, 32'h0, "reset value in scan mode");
+    check_register(STATUS, 32'h0, "reset value in scan mode");
+    check_register(PILOT, 32'h0000_6040, "reset value in scan mode");
+    check_register(LOOP, 32'h0000_0003, "reset value in scan mode");
+
+    reg_write32(PILOT, 32'hFFFF_7A05);
+    check_register(PILOT, 32'h0000_7A05, "PILOT written in scan mode");
+    reg_write32(DELAY_LIMIT, 32'h0000_9234);
+    check_register(DELAY_LIMIT, 32'h0000_1234, "DELAY_LIMIT written in scan mode");
+    reg_write32(TWIDDLE_IFFT + 10'd17, 32'hF123_4567);
+    check_register(TWIDDLE_IFFT + 10'd17, 32'h0123_4567, "IFFT twiddle written in scan mode");
+    reg_write32(CAL + 10'd154, 32'h1357_9BDF);
+    reg_write32(CAL + 10'd155, 32'h2468_ACE0);
+    check_register(CAL + 10'd154, 32'h1357_9BDF, "calibration row 77 word 0 written in scan mode");
+    check_register(CAL + 10'd155, 32'h2468_ACE0, "calibration row 77 word 1 written in scan mode");
+    reg_write32(STATUS, 32'hFFFF_FFFF);
+    check_register(STATUS, 32'h0, "STATUS in scan mode");
+    check_register(ID, 32'h4644_0001, "ID in scan mode");
+
+    limit = $realtime + 5000.0;
+    while (capture.transfers < 150 && $realtime < limit)
+      #(10.0 * scan_period);
+    if (scan_port_changes < 20)
+      fail($sformatf("only %0d changes of reg_ack and reg_rdata checked against scan_clk", scan_port_changes));
+    $display("scan mode: %0d changes of reg_ack and reg_rdata checked against scan_clk", scan_port_changes);
   endtask
 
   // test sequence
@@ -1383,6 +1604,13 @@ module fde_tb;
     $display("test %s: core_clk %0.4f ns, mem_clk %0.4f ns, forwarded clocks %0.4f ns", test_name, core_period,
              mem_period, rx_period);
 
+    // the scan clock run takes every clock from scan_clk, with the functional clocks left running
+    scan_period = 10.0;
+    scan_mode = test_name == "scan_clock";
+    root_period = scan_mode ? scan_period : core_period;
+    if (scan_mode)
+      $display("scan mode: every domain on scan_clk, %0.4f ns", scan_period);
+
     #0.01;
     band_a.configure(rx_period / 2.0, 0.1234);
     band_b.configure(rx_period / 2.0, 0.1234 + 0.37 * rx_period);
@@ -1409,6 +1637,9 @@ module fde_tb;
       end
     join
     #20.0;
+    if (scan_mode)
+      repeat (3)
+        @(posedge scan_clk);
     check_register(ID, 32'h4644_0001, "ID");
 
     case (test_name)
@@ -1452,6 +1683,9 @@ module fde_tb;
         load_case("pilot_high");
         apply_config(1'b0);
         full_record("pilot_high", 1'b1, 1'b0, -0.5, case_blocks);
+        load_case("pilot_reversed");
+        apply_config(1'b0);
+        full_record("pilot_reversed", 1'b0, 1'b0, 0.4, case_blocks);
       end
       "framing":
         test_framing();
@@ -1462,6 +1696,8 @@ module fde_tb;
       end
       "stop_flush":
         test_stop_flush();
+      "scan_clock":
+        test_scan_clock();
       default:
         fail({"unknown test ", test_name});
     endcase

@@ -21,6 +21,7 @@ module fde_tb_band (
   bit    start_pending;
   longint start_edge;
   bit    stop_pending;
+  int    frame_limit;
   bit    sending;
   int    frame_index;
   int    ui;
@@ -38,6 +39,7 @@ module fde_tb_band (
     start_pending = 1'b0;
     start_edge = 0;
     stop_pending = 1'b0;
+    frame_limit = -1;
     sending = 1'b0;
     frame_index = 0;
     ui = 0;
@@ -91,6 +93,13 @@ module fde_tb_band (
   task automatic start_at(longint edge_number);
     start_edge = edge_number;
     start_pending = 1'b1;
+    frame_limit = -1;
+  endtask
+
+  // exactly count frames from the edge, then idle lanes
+  task automatic send_frames(longint edge_number, int count);
+    start_at(edge_number);
+    frame_limit = count;
   endtask
 
   task automatic stop_after_frame();
@@ -138,7 +147,7 @@ module fde_tb_band (
     if (ui == 10) begin
       ui = 0;
       frame_index++;
-      if (stop_pending) begin
+      if (stop_pending || frame_index == frame_limit) begin
         sending = 1'b0;
         stop_pending = 1'b0;
       end

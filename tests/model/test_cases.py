@@ -5,6 +5,7 @@ import pathlib
 import numpy as np
 import pytest
 
+from model.fde_model import bitrev8
 from model.float_reference import snr_db
 from model.make_cases import BUILDERS, MARGIN_FRAMES, REPOSITORY, generate, package_word_bits
 
@@ -63,6 +64,15 @@ def test_pilot_cases_reach_both_clamps():
     assert low[3] & 0xFFFF == 4096 and high[3] & 0xFFFF == 1024
     assert all(slope == -4096 for slope in final_slopes("pilot_low"))
     assert all(slope == 1024 for slope in final_slopes("pilot_high"))
+
+
+def test_pilot_reversed_meets_second_pilot_first():
+    # PILOT2's bin leaves the separator before PILOT1's, and the tracker follows the step to -4 samples
+    config = read_hex(CASES / "pilot_reversed" / "config.hex", 11)
+    pilot1 = config[0] & 0xFF
+    pilot2 = config[0] >> 8 & 0xFF
+    assert pilot1 < pilot2 and bitrev8(pilot2) < bitrev8(pilot1)
+    assert all(-4 * 256 - 128 < slope < -4 * 256 + 128 for slope in final_slopes("pilot_reversed"))
 
 
 def test_fullscale_saturates():
