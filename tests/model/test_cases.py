@@ -72,13 +72,18 @@ def test_pilot_reversed_meets_second_pilot_first():
     pilot1 = config[0] & 0xFF
     pilot2 = config[0] >> 8 & 0xFF
     assert pilot1 < pilot2 and bitrev8(pilot2) < bitrev8(pilot1)
-    assert all(-4 * 256 - 128 < slope < -4 * 256 + 128 for slope in final_slopes("pilot_reversed"))
+    # At W = 11 the settled estimate lies about 0.55 sample short of the step, so the window is wider
+    # than the tracker's resolution would need at 12 bits.
+    assert all(-4 * 256 - 192 < slope < -4 * 256 + 192 for slope in final_slopes("pilot_reversed"))
 
 
 def test_fullscale_saturates():
     assert read_hex(CASES / "fullscale" / "meta.hex", 8)[6] & 1
     expected = [to_signed(v, 12) for v in read_hex(CASES / "fullscale" / "expect.hex", 3)]
-    assert expected.count(2047) > 50 and expected.count(-2048) > 50
+    # Below 12 bits the output is the inverse FFT's word shifted up, so its largest value has zeros at the bottom.
+    word_bits = package_word_bits()
+    highest = ((1 << (word_bits - 1)) - 1) << max(0, 12 - word_bits)
+    assert expected.count(highest) > 50 and expected.count(-2048) > 50
 
 
 def test_impulse_case_is_delayed_sum_of_bands():
@@ -92,4 +97,5 @@ def test_impulse_case_is_delayed_sum_of_bands():
         start = 8 * (first + candidate) + 64 - 32
         output = np.array(expected[candidate * samples:(candidate + 1) * samples])
         delayed = 2 * (np.array(band_a[start:start + samples]) + np.array(band_b[start:start + samples]))
-        assert snr_db(output, delayed) >= 24
+        # rounding noise of the forward FFT, about 6 dB for each bit of word length
+        assert snr_db(output, delayed) >= 24 - 6 * (12 - package_word_bits())
