@@ -75,7 +75,7 @@ the plan now fixes.
      - serious
      - Each estimate carries its block number and applies from the first bin of block b+1. D is at least 19, so the
        latest pilot (slot 254, 21 cycles) is always in time.
-     - ``test=pilot`` at the earliest and latest slots, the tracker's 21-cycle assertion
+     - ``test=pilot`` at the earliest and latest slots, the 21-cycle loop assertion (in the blender)
    * - R9
      - ``mem_clk`` registers at 262 ps in the west and spread to 338 ps in the east meet 300 +/- 40 ps and 80 ps of
        skew, yet the latest port register is 57 ps from the mean, beyond sign-off's 50 ps.

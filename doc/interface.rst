@@ -131,7 +131,9 @@ pins. Output and capture-bus delays count from the clock's mean arrival at the s
      - 1, 1
      - in
      - static
-     - both low in functional mode, both high in shift mode
+     - both low in functional mode, both high in shift mode. With ``scan_mode`` high and ``scan_en`` low,
+       ``scan_clk`` clocks every domain and the register port and capture bus work at its rate, with ``reg_ack``
+       and ``reg_rdata`` changing just after its rising edges. Records are not run so.
    * - ``scan_in[15:0]``
      - 16
      - in
@@ -162,6 +164,9 @@ calibration and weights of unit magnitude it is ``2(a+b)``, so its LSB is half a
 one per cycle with ``out_valid`` high. ``out_block_start`` is high with m = 0. A block has exactly 192 samples with
 ``out_valid`` high, but they need not be on consecutive cycles, because the transforms release the end of a block only
 as the next block enters. Flush blocks give no output. A record of N blocks gives exactly 192N samples.
+
+``out_sample`` changes only with ``out_valid`` high. While ``out_valid`` is low it holds the last sample, and after a
+core reset it is not specified until the first sample of the next record.
 
 Capture bus
 ===========
@@ -261,7 +266,8 @@ reset keeps the SRAM contents, and they hold no defined data after power-up.
      - ``FIRST_FRAME``
      - R
      - 0x00000000
-     - [15:0] F0, band A's frame count of record sample 0
+     - [15:0] F0, band A's frame count of record sample 0. Frames are numbered from 0, the first to complete
+       after the start. With idle lanes at the start, both bands lock on their frame 3 and F0 reads 4.
    * - 0x00C
      - ``BLOCK_COUNT``
      - R
@@ -482,19 +488,19 @@ Performance
      - Measured
    * - output rate, both bands at 720 MS/s
      - 720 MS/s (goal at least 719.5)
-     - to be measured
+     - 719.93 MS/s over 13 blocks (bench run ``test=workload``)
    * - output rate, both bands at 748.8 MS/s
      - 748.8 MS/s (goal at least 748)
-     - to be measured
+     - 748.88 MS/s, no sample lost (bench run ``test=capacity``)
    * - engine capacity
      - 192 samples per 256 ``core_clk`` cycles
      - to be measured
    * - block latency, last input sample at the pins to the block's first output
-     - to be measured
-     - to be measured
+     - about 3.6 blocks of the engine
+     - 963.5 to 964.2 ns (bench run ``test=workload``)
    * - register access, ``reg_req`` rising to ``reg_ack`` rising
-     - to be measured
-     - to be measured
+     - 4 to 8 ``core_clk`` cycles
+     - 6.7 ns (bench run ``test=workload``)
    * - stop to idle, ``reg_ack`` of the stop to ``busy`` = 0
-     - to be measured
-     - to be measured
+     - two flush blocks and the pipeline
+     - 1,110 ns (bench run ``test=workload``)

@@ -121,7 +121,9 @@ Clocks and modes
 All clocks are asynchronous to each other and none is generated inside the block, so the SDC clock names equal the
 port names. Each functional clock passes a clock mux wrapper at its root that selects ``scan_clk`` while
 ``scan_mode`` is high. There are two modes, each with its own SDC: functional (``scan_mode`` and ``scan_en`` low)
-and shift (both high). Capture mode is not required.
+and shift (both high). Capture mode is not required. With ``scan_mode`` high and ``scan_en`` low, ``scan_clk`` clocks
+every domain, and the register port and capture bus work at its rate. The bench uses this to check the clock muxes,
+but records are not run so.
 
 Each domain has its own active-low reset pin, ``core_rst_n``, ``rxa_rst_n``, ``rxb_rst_n`` and ``mem_rst_n``. ASAP7
 has no scan flop with an asynchronous reset, so each reset is synchronized in its domain by two flops and all logic
@@ -131,8 +133,8 @@ edges while its reset is asserted.
 Numbers
 =======
 
-``W`` is the internal word length per component, the package parameter ``WORD_BITS``. It is 12 to start and may be
-11 to 14. All datapath values are two's complement. We use these operators throughout:
+``W`` is the internal word length per component, the package parameter ``WORD_BITS``. It was 12 for the first
+synthesis, may be 11 to 14, and is 11, the value whose cell count came nearest 50,000 (see Word length and scaling). All datapath values are two's complement. We use these operators throughout:
 
 * ``sat_W(v)`` clamps v to [-2^(W-1), 2^(W-1)-1]. Every result stored in a W-bit field passes through it.
 * ``>>>`` is an arithmetic shift right, which rounds toward minus infinity.
@@ -167,7 +169,11 @@ Overlap assembly and pairing
 Once both bands are locked, the overlap assembly measures the offset in core cycles between the next completion of a
 band-A frame and the nearest completion of a band-B frame (B minus A, signed). It pairs each band-A frame with the
 band-B frame that completes within 5 core cycles of it and holds that pairing for the whole record. Half a frame is
-5.5 cycles, so exactly one band-B frame qualifies. The first paired band-A frame has frame count F0 and starts the
+5.5 cycles, so exactly one band-B frame qualifies. Frames are numbered from 0, the first to complete after the start.
+The frame that completes a band's fourth good frame brings lock but is not itself paired, so with idle lanes at the
+start and both bands' first frames within one forwarded-clock period, both lock on their frame 3 and F0 is 4. When a
+band-B frame completes 0 to 5 cycles before a band-A frame it is preferred over one completing after it. The first
+paired band-A frame has frame count F0 and starts the
 record, so band-A sample ``8f+i`` and the paired band-B sample become record sample ``s = 8(f-F0)+i``. F0 and the
 offset are readable as ``FIRST_FRAME`` and ``PAIR_OFFSET``. The pairing rests on the ADC launching both bands' frames
 together and on the bands' skew at the pins staying under one forwarded-clock period.
@@ -537,7 +543,15 @@ calibration gain eats into it. Crossover weights normally sum to 1.0 at each bin
 scale of one band.
 
 W trades rounding noise in the forward FFT against area, and the cell estimate below is for W = 12. After the first
-synthesis W is set to the value whose cell count comes nearest 50,000.
+synthesis W is set to the value whose cell count comes nearest 50,000. The counts were 48,371 cells at 11, 52,089 at
+12, 54,859 at 13 and 58,842 at 14, so the slice is built at W = 11.
+
+This word length limits accuracy. Halving at all eight forward butterflies leaves about 0.4 LSB of rounding noise in
+every bin, and the unscaled inverse sums it over 128 doubled bins. Against an ideal floating-point stitch the
+bit-exact output reaches about 21.5 dB on the workload case at W = 11, 27 dB at 12 and 38 dB at 14, about 6 dB for
+each bit. A 10-bit converter delivers far more, so the word length, not the converter, sets the slice's noise floor.
+The round-half-up ``rnd`` also leaves about +0.5 LSB in every bin, which the inverse turns into a small copy of the
+equalizer kernel just after its taps. Realistic kernels, whose end taps are small, do not see it.
 
 Throughput and the pilot loop
 =============================
@@ -767,17 +781,23 @@ netlists against the vectors it writes. The bench runs are:
      - every register, reset values, table access while busy, calibration word orders, an access in the first cycle
        after a core reset
    * - ``test=reset_core``, ``test=reset_rx``, ``test=reset_mem``
-     - each reset alone, in mid-traffic and at its minimum width, then traffic from the first cycle that accepts it
+     - each reset alone, in mid-traffic and at its minimum width, then traffic from the first cycle that accepts it;
+       the core reset also in an output pause and during a calibration read
    * - ``test=pilot``
-     - delay and phase steps of both signs up to the clamp, pilots at the earliest and latest slots
+     - delay and phase steps of both signs up to the clamp, pilots at the earliest and latest slots, and a pair whose
+       second pilot leaves the separator first
    * - ``test=framing``
      - both lock orders, bands skewed up to one forwarded-clock period, frames on either edge, a frame-lane
-       disturbance
+       disturbance, no lock after three good frames and lock on the fourth for each band
    * - ``test=fullscale``
      - full-scale tones and DC and Nyquist content, saturation against the model
    * - ``test=stop_flush``
-     - stop after N blocks gives 192N samples and unchanged estimates, a table access during the flush is refused
+     - stop after N blocks gives 192N samples and unchanged estimates, a table access during the flush is refused,
+       a start while running or flushing is ignored
+   * - ``test=scan_clock``
+     - ``scan_mode`` high with ``scan_en`` low: register and table access on ``scan_clk``, ``reg_ack`` only after its
+       rising edges, the capture bus at its rate
 
 The model's own tests in ``tests/model/`` cover the transforms with impulses and tones, and compare the slice with
 linear convolution and with an ideal floating-point stitch at both delay limits. The tracker asserts its 21-cycle
-bound and the overlap buffer asserts that no write hits an unread row, in every run.
+bound (in the blender, which sees both ends of the loop) and the overlap buffer asserts that no write hits an unread row, in every run.
