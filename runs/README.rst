@@ -39,3 +39,13 @@ estimated. Area is standard-cell area in um2 without the SRAMs.
      - n/a
      - 7,736
      - `placed_w12.rst <placed_w12.rst>`_
+   * - first-signoff
+     - a94e15a+
+     - routed, whole sign-off
+     - +31
+     - 0
+     - -65.8 (shift)
+     - 0
+     - 0
+     - 9,372
+     - `first_signoff.rst <first_signoff.rst>`_
