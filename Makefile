@@ -12,6 +12,7 @@ all: place
 
 include tools/flow.mk
 include tools/sim.mk
+include mk/checks.mk
 
 # reference model and the bench's vectors
 cases:

@@ -1,0 +1,125 @@
+# Own checks of the routed slice, the hand-off views and the whole sign-off run, included by the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CPUS ?= 4
+CHECK_THREADS ?= 4
+CORNER ?= SS
+
+# CORNER picks the corner of these checks. The layout flow has a CORNER of its own, so a CORNER given on
+# the command line must not reach the flow's sub-makes.
+MAKEOVERRIDES := $(filter-out CORNER=%,$(MAKEOVERRIDES))
+unexport CORNER
+
+.PHONY: check-clocks lane-report handoff signoff
+
+# routed design and the kit's views
+CHECK_DEF ?= build/flow/final/fde_slice.def
+CHECK_GDS ?= $(dir $(CHECK_DEF))fde_slice.gds
+CHECKS := build/checks
+HANDOFF := build/handoff
+CHECK_SPEF ?= $(HANDOFF)/fde_slice.spef
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7
+CHECK_SRAMS := fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x64 fakeram7_64x28
+CHECK_LEFS := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach master,$(CHECK_SRAMS),$(CHECK_KIT)/lef/$(master).lef)
+check_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(foreach master,$(CHECK_SRAMS),$(CHECK_KIT)/lib/NLDM/$(master).lib)
+CHECK_LIBS_SS := $(call check_libs,SS)
+CHECK_LIBS_FF := $(call check_libs,FF)
+CHECK_SCRIPTS := scripts/load_design.tcl scripts/timing_session.py
+CHECK_DESIGN = --def $(CHECK_DEF) --lef $(CHECK_LEFS) --spef "$(CHECK_SPEF)" --rc $(CHECK_KIT)/setRC.tcl \
+  --work $(CHECKS)/raw --openroad $(OPENROAD) --threads $(CHECK_THREADS)
+
+# parasitics of the routed design, one set for every corner in ASAP7
+$(HANDOFF)/fde_slice.spef: $(CHECK_DEF) scripts/extract_parasitics.tcl
+	mkdir -p $(@D) $(CHECKS)/raw
+	CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_RC_RULES=$(CHECK_KIT)/rcx_patterns.rules CHECK_SPEF=$@ \
+	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/extract_parasitics.tcl \
+	  > $(CHECKS)/raw/extract.log 2>&1 || { tail -20 $(CHECKS)/raw/extract.log; rm -f $@; exit 1; }
+
+# insertion, skew and port-register band of every clock at one corner, both modes
+check-clocks: $(CHECK_DEF) $(CHECK_SPEF) scripts/clock_report.py scripts/clock_report.tcl $(CHECK_SCRIPTS)
+	$(PYTHON) scripts/clock_report.py --corner $(CORNER) --liberty $(CHECK_LIBS_$(CORNER)) $(CHECK_DESIGN) \
+	  --sdc func=constraints/func.sdc shift=constraints/shift.sdc --report $(CHECKS)/clocks_$(CORNER).txt
+
+# data-to-clock arrival of every receive lane at SS and FF
+LANE_REPORT = $(PYTHON) scripts/lane_report.py --corners SS FF --liberty-ss $(CHECK_LIBS_SS) \
+  --liberty-ff $(CHECK_LIBS_FF) --sdc constraints/func.sdc $(CHECK_DESIGN) --report $(CHECKS)/lanes.txt
+LANE_SCRIPTS := scripts/lane_report.py scripts/lane_report.tcl $(CHECK_SCRIPTS)
+
+lane-report: $(CHECK_DEF) $(CHECK_SPEF) $(LANE_SCRIPTS)
+	$(LANE_REPORT)
+
+# hand-off views of the routed design
+HANDOFF_VIEWS := fde_slice.gds fde_slice.lef fde_slice_ss.lib fde_slice_ff.lib fde_slice.v fde_slice.spef \
+  fde_slice_func.sdc fde_slice_shift.sdc fde_slice_lanes.txt
+HANDOFF_SESSION = CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_SPEF=$(HANDOFF)/fde_slice.spef \
+  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/handoff_views.tcl
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	ls -l $^
+
+$(HANDOFF)/fde_slice.gds: $(CHECK_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# layout views and the functional SDC, whose port budgets name their reference registers once the tree is built
+$(HANDOFF)/fde_slice.lef $(HANDOFF)/fde_slice.v $(HANDOFF)/fde_slice_func.sdc &: $(CHECK_DEF) \
+  $(HANDOFF)/fde_slice.spef constraints/func.sdc scripts/handoff_views.tcl scripts/load_design.tcl
+	HANDOFF_LEF=$(HANDOFF)/fde_slice.lef HANDOFF_VERILOG=$(HANDOFF)/fde_slice.v \
+	  HANDOFF_SDC=$(HANDOFF)/fde_slice_func.sdc CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(CHECK_LIBS_SS)" \
+	  CHECK_REFERENCE_PINS=1 $(HANDOFF_SESSION) > $(HANDOFF)/views.log 2>&1 || { tail -20 $(HANDOFF)/views.log; exit 1; }
+
+$(HANDOFF)/fde_slice_shift.sdc: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef constraints/shift.sdc scripts/handoff_views.tcl \
+  scripts/load_design.tcl
+	HANDOFF_SDC=$@ CHECK_SDC=constraints/shift.sdc CHECK_LIBS="$(CHECK_LIBS_SS)" CHECK_REFERENCE_PINS=1 \
+	  $(HANDOFF_SESSION) > $(HANDOFF)/shift.log 2>&1 || { tail -20 $(HANDOFF)/shift.log; exit 1; }
+
+# Each timing model comes from a session with its corner alone, and from constraints without the driving
+# cells, which would otherwise add the clock port's driver to every arc.
+$(HANDOFF)/model.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(HANDOFF)/fde_slice_ss.lib: MODEL_CORNER := SS
+$(HANDOFF)/fde_slice_ff.lib: MODEL_CORNER := FF
+
+$(HANDOFF)/fde_slice_ss.lib $(HANDOFF)/fde_slice_ff.lib: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef $(HANDOFF)/model.sdc \
+  scripts/handoff_views.tcl scripts/load_design.tcl
+	HANDOFF_LIB=$@ CHECK_SDC=$(HANDOFF)/model.sdc CHECK_CORNER=$(MODEL_CORNER) \
+	  CHECK_LIBS="$(CHECK_LIBS_$(MODEL_CORNER))" $(HANDOFF_SESSION) > $(HANDOFF)/model_$(MODEL_CORNER).log 2>&1 \
+	  || { tail -20 $(HANDOFF)/model_$(MODEL_CORNER).log; exit 1; }
+
+# The lane report goes along whatever its verdict; only a report that could not be made stops the hand-off.
+$(HANDOFF)/fde_slice_lanes.txt: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef $(LANE_SCRIPTS)
+	$(LANE_REPORT) > /dev/null || grep -q "^lanes SS FF: FAIL, [0-9]* misses$$" $(CHECKS)/lanes.txt
+	cp $(CHECKS)/lanes.txt $@
+
+# The whole sign-off run and every own check on a fresh layout. Each check runs even after another has
+# failed, so that the summary shows them all.
+SIGNOFF_STEPS := check-cells check-floorplan scan-shift x-check check-clocks:SS check-clocks:FF lane-report
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+signoff:
+	$(SIGNOFF_MAKE) final
+	mkdir -p $(CHECKS)
+	status=0; summary=$(CHECKS)/signoff_summary.txt; \
+	$(SIGNOFF) run signoff/fde_slice.toml -j $(SIGNOFF_CPUS) 2>&1 | tee $(CHECKS)/signoff.log; \
+	code=$${PIPESTATUS[0]}; \
+	verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(CHECKS)/signoff.log | tail -1); \
+	if [ $$code -eq 0 ]; then outcome=pass; else outcome=FAIL; status=1; fi; \
+	printf "%-26s %-5s %s\n" "signoff run" $$outcome "$${verdict:-no verdict}" > $$summary; \
+	for step in $(SIGNOFF_STEPS); do \
+	  target=$${step%%:*}; corner=""; [ "$$target" = "$$step" ] || corner=$${step#*:}; \
+	  if $(SIGNOFF_MAKE) $$target $${corner:+CORNER=$$corner}; then outcome=pass; \
+	  else outcome=FAIL; status=1; fi; \
+	  printf "%-26s %s\n" "$$target $$corner" $$outcome >> $$summary; \
+	done; \
+	echo; echo "sign-off summary"; cat $$summary; \
+	exit $$status
