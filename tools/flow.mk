@@ -1,4 +1,4 @@
-# Synthesis and layout up to detailed placement, included by the top Makefile
+# Synthesis, layout and equivalence, included by the top Makefile
 
 export FLOW_HOME ?= /opt/orfs/flow
 GATESYN ?= gatesyn
@@ -11,12 +11,13 @@ FLOW_PIN := taskset -c $(FLOW_CPUS)
 
 FLOW_BUILD := build/flow
 FLOW_RESULTS := $(abspath $(FLOW_BUILD))/orfs/results/asap7/fde_slice/base
+FLOW_LOGS := $(abspath $(FLOW_BUILD))/orfs/logs/asap7/fde_slice/base
 FLOW_NETLIST := $(FLOW_BUILD)/synth/fde_slice.v
 FLOW_PLACED_DEF := $(FLOW_BUILD)/fde_slice.placed.def
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_MASTERS := fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x64 fakeram7_64x28
 
-.PHONY: synth floorplan place timing-placed equiv-placed check-floorplan test-flow clean-flow
+.PHONY: synth floorplan place cts grt route eco final timing-placed timing-final equiv-placed check-floorplan test-flow clean-flow
 
 # synthesis: slow corner, the three Vt flavours, the SRAMs' own views last
 FLOW_RTL ?= rtl/fde_pkg.sv $(filter-out rtl/fde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -64,6 +65,74 @@ place: $(FLOW_PLACED_DEF)
 $(FLOW_PLACED_DEF): $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	/usr/bin/time -f "placement: %e s, %M kB" $(ORFS) do-place
 
+# clock trees
+# The tree builder's own options replace the flow's CTS_* settings: SLVT buffers, which keep the rx trees
+# under 150 ps, a bound on skew so that it spends none on timing, and a slew aim at SS that leaves the
+# typical corner under 60 ps.
+CTS_OPTIONS := -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL \
+  -max_skew 30 -max_sink_slew 70
+CTS_SCRIPTS := flow/lanes.tcl flow/clock_prep.tcl flow/clock_tree.tcl flow/lane_balance.tcl flow/modes.tcl
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_PLACED_DEF) $(CTS_SCRIPTS) constraints/func.sdc
+	/usr/bin/time -f "clock tree: %e s, %M kB" $(ORFS) CTS_ARGS="$(CTS_OPTIONS)" do-cts
+
+# global and detailed routing
+ROUTE_SCRIPTS := flow/route_prep.tcl flow/modes.tcl
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	/usr/bin/time -f "global route: %e s, %M kB" $(ORFS) do-5_1_grt
+
+route: $(FLOW_RESULTS)/5_2_route.odb
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	/usr/bin/time -f "detailed route: %e s, %M kB" $(ORFS) do-5_2_route
+
+# Setup and hold in both modes at SS and FF on extracted parasitics, each in a session of its own;
+# $(1) database, $(2) SPEF, $(3) folder.
+define timing_runs
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${run%:*}; corner=$${run#*:}; libs="$(TIMING_LIBS_slow)"; \
+	  if [ $$corner = fast ]; then libs="$(TIMING_LIBS_fast)"; fi; \
+	  TIMING_DB=$(1) TIMING_SPEF=$(2) TIMING_SDC=constraints/$$mode.sdc TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	  TIMING_LIBS="$$libs" TIMING_RC=$(ASAP7_DIR)/setRC.tcl TIMING_OUT=$(3) \
+	  $(FLOW_PIN) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/timing_report.tcl > $(3)/timing.$$mode.$$corner.log 2>&1 \
+	    || { tail -20 $(3)/timing.$$mode.$$corner.log; exit 1; }; \
+	done
+endef
+
+# hold ECO on the routed design, then the fill cells
+# The routed design is extracted and timed first; the fill step's hook then buffers every pin that
+# misses the hold margin (ECO_HOLD_MARGIN in flow/config.mk) and routes the touched nets again.
+ECO_DIR := $(FLOW_BUILD)/eco
+eco: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/timing_report.tcl
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	EXTRACT_DB=$(FLOW_RESULTS)/5_2_route.odb EXTRACT_RULES=$(ASAP7_DIR)/rcx_patterns.rules EXTRACT_SPEF=$(ECO_DIR)/routed.spef \
+	  $(FLOW_PIN) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/extract.tcl > $(ECO_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/extract.log; exit 1; }
+	$(call timing_runs,$(FLOW_RESULTS)/5_2_route.odb,$(ECO_DIR)/routed.spef,$(ECO_DIR))
+	cat $(ECO_DIR)/*.summary
+	/usr/bin/time -f "eco and fill: %e s, %M kB" $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -h "FLW-097" $(FLOW_LOGS)/5_3_fillcell.log
+
+# the final database, DEF and GDS
+FINAL_SCRIPTS := flow/final_prep.tcl
+FLOW_FINAL := $(FLOW_BUILD)/final
+
+final: $(FLOW_FINAL)/fde_slice.def
+
+$(FLOW_FINAL)/fde_slice.def: $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+	/usr/bin/time -f "final: %e s, %M kB" $(ORFS) do-final do-gds
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.gds $(@D)/fde_slice.gds
+	cp $(FLOW_RESULTS)/6_final.def $@
+
 # setup and hold at placement, each mode and corner in a session of its own
 TIMING_LIBS_slow := $(call asap7_libs,SS) $(SYNTH_MACRO_LIBS)
 TIMING_LIBS_fast := $(call asap7_libs,FF) $(SYNTH_MACRO_LIBS)
@@ -81,6 +150,30 @@ $(FLOW_BUILD)/timing/placed.txt: $(FLOW_PLACED_DEF) constraints/func.sdc constra
 	done
 	cat $(@D)/*.summary > $@
 	cat $@
+
+# setup and hold of the final layout on its extracted parasitics, and the clock and lane report,
+# each mode and corner in a session of its own; clock slew at TT
+TIMING_LIBS_typical := $(call asap7_libs,TT) $(SYNTH_MACRO_LIBS)
+FINAL_TIMING := $(FLOW_BUILD)/timing/final
+timing-final: $(FINAL_TIMING)/summary.txt
+
+$(FINAL_TIMING)/summary.txt: $(FLOW_FINAL)/fde_slice.def constraints/func.sdc constraints/shift.sdc \
+  flow/timing_report.tcl flow/clock_report.tcl flow/lanes.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call timing_runs,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,$(@D))
+	for run in func:slow func:fast func:typical shift:slow shift:fast shift:typical; do \
+	  mode=$${run%:*}; corner=$${run#*:}; libs="$(TIMING_LIBS_slow)"; \
+	  if [ $$corner = fast ]; then libs="$(TIMING_LIBS_fast)"; fi; \
+	  if [ $$corner = typical ]; then libs="$(TIMING_LIBS_typical)"; fi; \
+	  TIMING_DB=$(FLOW_RESULTS)/6_final.odb TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef TIMING_SDC=constraints/$$mode.sdc \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_LIBS="$$libs" TIMING_RC=$(ASAP7_DIR)/setRC.tcl TIMING_OUT=$(@D) \
+	  $(FLOW_PIN) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/clock_report.tcl > $(@D)/clocks.$$mode.$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/clocks.$$mode.$$corner.log; exit 1; }; \
+	done
+	cat $(@D)/*.summary $(@D)/clocks.*.txt > $@
+	cat $(@D)/*.summary
+	grep -h -A5 "^clock " $(@D)/clocks.*.txt
 
 # equivalence of the placed netlist to the RTL, with scan_en held low and the scan outputs left out
 EQUIV_DIR := $(FLOW_BUILD)/equiv
