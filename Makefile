@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fde_slice.toml
 SIGNOFF_CPUS ?= 4
 
-.PHONY: all cases test-model test-units bench mutants coverage early check-cells ci
+.PHONY: all cases test-model test-units bench mutants coverage early check-cells picture ci
 
 all: place
 
@@ -43,6 +43,11 @@ early: $(FLOW_PLACED_DEF)
 # SLVT share, utilization and outline of the placed design
 check-cells: $(FLOW_PLACED_DEF)
 	$(PYTHON) scripts/check_cells.py --def $(FLOW_PLACED_DEF) --lef $(FLOORPLAN_LEFS) --report build/checks/cells.txt
+
+# layout picture for the README, from the final DEF
+picture: build/flow/final/fde_slice.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath doc/figures/layout.png) \
+	  openroad -gui -exit scripts/layout_picture.tcl > build/picture.log 2>&1 || { tail -5 build/picture.log; exit 1; }
 
 ci:
 	.ci/run

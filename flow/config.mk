@@ -56,3 +56,25 @@ export SYNCHRONIZER_FIRST_STAGES = *sync_stage1*
 export PLACED_DEF = $(FLOW_BUILD)/fde_slice.placed.def
 export PLACED_NETLIST = $(FLOW_BUILD)/fde_slice.placed.v
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prep.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+# Port budgets count from the built tree, so timing is repaired in the hook, after the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 20
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prep.tcl
+
+# hold ECO on the routed design, in the fill step, from the routed timing in ECO_DIR
+# The margin leaves room for sign-off's own extraction.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_DIR = $(FLOW_BUILD)/eco
+export ECO_HOLD_MARGIN = 10
+
+# final
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prep.tcl

@@ -85,6 +85,29 @@ if {$free < 0} {
   utl::error FLW 903 "macro_place: the row is [format %.1f [expr {-$free}]] um wider than the core"
 }
 
+# The lowest pin of fakeregfile_128x64 ends 24 nm from a VSS bar inside the macro. A via in the pin
+# on an M5 track then reaches past the pin towards the bar and breaks the M4 end-of-line rule, which
+# the router could not mend. So each macro moves by whole sites until the nearest M5 track outside
+# its pin edge lies 0 to 16 nm from it: the way into a pin is then a via just outside the macro.
+set m5_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_tracks getGridPatternX 0] track_origin track_count track_step
+proc pin_edge_on_track {x width orient site dbu origin step} {
+  foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
+    set moved [expr {$x + $shift * $site}]
+    if {$orient eq "MY"} {
+      set edge [expr {round(($moved + $width) * $dbu)}]
+      set outside [expr {($origin - $edge) % $step}]
+    } else {
+      set edge [expr {round($moved * $dbu)}]
+      set outside [expr {($edge - $origin) % $step}]
+    }
+    if {$outside <= 16} {
+      return $moved
+    }
+  }
+  utl::error FLW 904 "macro_place: no site puts the pin edge near an M5 track"
+}
+
 # place west to east, tops on the core's top edge
 set site 0.054
 set row_height 0.27
@@ -98,6 +121,7 @@ foreach item $row gap [lrange $gaps 0 end-1] {
   }
   set x [expr {$core_llx + round(($x - $core_llx) / $site) * $site}]
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set x [pin_edge_on_track $x $width $orient $site $dbu $track_origin $track_step]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   set y [expr {$core_lly + floor(($core_ury - $height - $core_lly) / $row_height) * $row_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient

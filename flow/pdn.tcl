@@ -25,8 +25,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: their M4 supply pins run across the macro, so dense M5 straps over it pick them up
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x64 fakeram7_64x28} \
-  -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# The straps keep 0.5 um from both edges. A pair of straps at the pin edge put its M4 via landings
+# 32 nm from the wires into the pins, under the deck's 40 nm (M4.S.2), and the edge with the pins
+# depends on the macro's orientation.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set strap_pair [expr {0.12 + 0.072 + 0.12}]
+foreach master {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x64 fakeram7_64x28} {
+  set width [expr {[[[ord::get_db] findMaster $master] getWidth] / double($dbu)}]
+  set pairs [expr {int(floor(($width - 2 * 0.5 - $strap_pair) / 1.08)) + 1}]
+  define_pdn_grid -name sram_$master -voltage_domains CORE -macro -cells $master -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid sram_$master -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5 -number_of_straps $pairs
+  add_pdn_connect -grid sram_$master -layers {M4 M5}
+  add_pdn_connect -grid sram_$master -layers {M5 M6}
+}

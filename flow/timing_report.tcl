@@ -1,12 +1,27 @@
-# Setup and hold of the placed design, one mode at one corner, with estimated wires and ideal clocks
+# Setup and hold, one mode at one corner: the placed design on estimated wires and ideal clocks, a
+# design with its tree on estimated or global-route wires, or a routed one on extracted parasitics
 
 foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
 }
 read_db $::env(TIMING_DB)
-read_sdc $::env(TIMING_SDC)
 source $::env(TIMING_RC)
-estimate_parasitics -placement
+set_wire_rc -clock -layer M5
+if {[info exists ::env(TIMING_SPEF)]} {
+  read_spef $::env(TIMING_SPEF)
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+# Behind the tree, port budgets count from its mean arrival, which needs the parasitics first.
+if {[info exists ::env(TIMING_SPEF)] || [info exists ::env(TIMING_TREE)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(TIMING_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(TIMING_SDC)
+}
 
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
@@ -56,6 +71,13 @@ foreach group $groups {
     puts $line
   }
 }
+
+# Liberty's and the SDC's limits on slew, capacitance and fanout
+set line [format "%-6s %-5s limits           %d slew, %d capacitance and %d fanout violations" $mode $corner \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+puts $summary $line
+puts $line
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.txt
 close $summary
 
 # the failing setup paths, start and end points first, then the worst in full

@@ -110,7 +110,7 @@ signoff:
 	$(SIGNOFF_MAKE) final
 	mkdir -p $(CHECKS)
 	status=0; summary=$(CHECKS)/signoff_summary.txt; \
-	$(SIGNOFF) run signoff/fde_slice.toml -j $(SIGNOFF_CPUS) 2>&1 | tee $(CHECKS)/signoff.log; \
+	$(SIGNOFF) run signoff/fde_slice.toml -j $(SIGNOFF_CPUS) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; \
 	code=$${PIPESTATUS[0]}; \
 	verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(CHECKS)/signoff.log | tail -1); \
 	if [ $$code -eq 0 ]; then outcome=pass; else outcome=FAIL; status=1; fi; \
