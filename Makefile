@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fde_slice.toml
 SIGNOFF_CPUS ?= 4
 
-.PHONY: all cases test-model test-units bench mutants coverage early check-cells picture ci
+.PHONY: sram-views all cases test-model test-units bench mutants coverage early check-cells picture ci
 
 all: place
 
@@ -26,18 +26,26 @@ test-units:
 	$(MAKE) -C tests/unit/freq all
 	tests/unit/front/run.sh
 
+# SRAM views without internal power, which the power check would count on top of the specified 1.5 mW
+SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),build/views/$(master).lib)
+sram-views: $(SRAM_VIEWS)
+
+$(SRAM_VIEWS): scripts/sram_views.py
+	$(PYTHON) scripts/sram_views.py --out build/views \
+	  --lib $(foreach master,$(SRAM_MASTERS),$(ASAP7_DIR)/lib/NLDM/$(master).lib)
+
 # sign-off groups that need only the sources
-bench:
+bench: sram-views
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CPUS) --out build/signoff/bench
 
-mutants:
+mutants: sram-views
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(SIGNOFF_CPUS) --out build/signoff/mutants
 
-coverage:
+coverage: sram-views
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(SIGNOFF_CPUS) --out build/signoff/coverage
 
 # constraints and taps on the placed design
-early: $(FLOW_PLACED_DEF)
+early: $(FLOW_PLACED_DEF) sram-views
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_DEF) -j $(SIGNOFF_CPUS)
 
 # SLVT share, utilization and outline of the placed design

@@ -107,7 +107,7 @@ SIGNOFF_STEPS := check-cells check-floorplan scan-shift x-check check-clocks:SS 
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 signoff:
-	$(SIGNOFF_MAKE) final
+	$(SIGNOFF_MAKE) final sram-views
 	mkdir -p $(CHECKS)
 	status=0; summary=$(CHECKS)/signoff_summary.txt; \
 	$(SIGNOFF) run signoff/fde_slice.toml -j $(SIGNOFF_CPUS) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; \

@@ -14,25 +14,32 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The kit's SRAM views carry clock-pin internal power (2.7 mW a clock at 1 GHz) on top of which the power
+# check adds the specified 1.5 mW, so sign-off reads copies without internal power (make sram-views).
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+lib = "build/views/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+lib = "build/views/fakeregfile_64x64.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.sv"]
+lib = "build/views/fakeram7_256x32.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
+lib = "build/views/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
+lib = "build/views/fakeram7_64x28.lib"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
