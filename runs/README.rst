@@ -49,3 +49,13 @@ estimated. Area is standard-cell area in um2 without the SRAMs.
      - 0
      - 9,372
      - `first_signoff.rst <first_signoff.rst>`_
+   * - routed-w11
+     - 0c735b2
+     - final (flow timing)
+     - +36.4
+     - 0
+     - +14.1
+     - 3 edges
+     - 0
+     - 11,854
+     - `clock_tree_and_routing.rst <clock_tree_and_routing.rst>`_
