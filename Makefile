@@ -49,8 +49,9 @@ early: $(FLOW_PLACED_DEF) sram-views
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_DEF) -j $(SIGNOFF_CPUS)
 
 # SLVT share, utilization and outline of the placed design
-check-cells: $(FLOW_PLACED_DEF)
-	$(PYTHON) scripts/check_cells.py --def $(FLOW_PLACED_DEF) --lef $(FLOORPLAN_LEFS) --report build/checks/cells.txt
+CELLS_DEF ?= $(FLOW_PLACED_DEF)
+check-cells: $(CELLS_DEF)
+	$(PYTHON) scripts/check_cells.py --def $(CELLS_DEF) --lef $(FLOORPLAN_LEFS) --report build/checks/cells.txt
 
 # layout picture for the README, from the final DEF
 picture: build/flow/final/fde_slice.def scripts/layout_picture.tcl

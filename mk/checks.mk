@@ -103,7 +103,7 @@ $(HANDOFF)/fde_slice_lanes.txt: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef $(LANE_SC
 
 # The whole sign-off run and every own check on a fresh layout. Each check runs even after another has
 # failed, so that the summary shows them all.
-SIGNOFF_STEPS := check-cells check-floorplan scan-shift x-check check-clocks:SS check-clocks:FF lane-report
+SIGNOFF_STEPS := check-cells:final check-floorplan scan-shift x-check check-clocks:SS check-clocks:FF lane-report
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 signoff:
@@ -117,7 +117,9 @@ signoff:
 	printf "%-26s %-5s %s\n" "signoff run" $$outcome "$${verdict:-no verdict}" > $$summary; \
 	for step in $(SIGNOFF_STEPS); do \
 	  target=$${step%%:*}; corner=""; [ "$$target" = "$$step" ] || corner=$${step#*:}; \
-	  if $(SIGNOFF_MAKE) $$target $${corner:+CORNER=$$corner}; then outcome=pass; \
+	  if [ "$$corner" = final ]; then setting="CELLS_DEF=build/flow/final/fde_slice.def"; \
+	  else setting=$${corner:+CORNER=$$corner}; fi; \
+	  if $(SIGNOFF_MAKE) $$target $$setting; then outcome=pass; \
 	  else outcome=FAIL; status=1; fi; \
 	  printf "%-26s %s\n" "$$target $$corner" $$outcome >> $$summary; \
 	done; \

@@ -59,3 +59,13 @@ estimated. Area is standard-cell area in um2 without the SRAMs.
      - 0
      - 11,854
      - `clock_tree_and_routing.rst <clock_tree_and_routing.rst>`_
+   * - release-d2550c0
+     - d2550c0
+     - whole sign-off, clean checkout
+     - +41.2
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 8,940
+     - `release_d2550c0.rst <release_d2550c0.rst>`_
