@@ -21,7 +21,10 @@ the RTL. The layout was proved equal to the synthesized netlist (``equiv``) and,
 the RTL by the equivalence tool, and the bench passes on both netlists from random and all-ones starts
 (``gatesim``). We have not found why the register proof cannot pair them. The following commit lists these
 registers under ``[[retimed]]`` with that reason, so that what they feed is judged on the check's random runs, and
-the check was rerun alone on the same layout.
+the check was rerun alone on the same layout at commit 5d70c89::
+
+  PASS  rtl          7 of 7 items passed, 535 s
+        note: not a full proof: 908 of 35454 compare points rest on 20000 random cycles
 
 Changes against the first whole run (``first_signoff.rst``): the 15 slew misses, the bare scan inputs and the
 shift-mode hold misses are gone (repair now loads both modes and every data port has a kept buffer), and the IR
