@@ -592,7 +592,9 @@ The case has no slack, so the tracker carries an assertion on the 21-cycle bound
 D at 19 or more, delaying the high band's data path to meet the phasor. With pilots 64 and 96 in slots 2 and 6 the
 estimate stands by t0 + 27, but the block-number rule still applies it from block n+1. The planned split of the 21
 cycles is 2 for the table read, 2 for calibration, 2 for the conjugate product, 7 for the vectoring CORDIC at two
-iterations a cycle, 2 for the fit, 2 for the loop and clamp and 1 to hand over, 18 in all. Only the total is checked.
+iterations a cycle, 3 for the fit, 2 for the loop and clamp and 1 to hand over, 19 in all. Only the total is checked.
+The fit forms the midpoint and the measured slope in two stages, low bytes and byte products first, since one stage
+for both missed the clock at placement by 54 ps.
 
 Memories
 ========

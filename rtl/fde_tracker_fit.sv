@@ -20,31 +20,68 @@ module fde_tracker_fit (
   output logic        estimate_valid
 );
 
-  // midpoint and measured slope
+  // Midpoint and measured slope take two stages. The first adds the low bytes of the midpoint and
+  // forms the products of the difference with each byte of span_inv; the second adds the carry into
+  // the high byte and the two products into one. One stage for both missed the clock at placement
+  // by 54 ps, as the runs record "Fit pipeline" shows.
+  logic               part_valid;
+  logic               part_clock;
+  logic [15:0]        half_difference;
+  logic [8:0]         part_phase_low;
+  logic [7:0]         part_first_high;
+  logic [7:0]         part_half_high;
+  logic signed [24:0] part_slope_high;
+  logic signed [24:0] part_slope_low;
+
+  assign half_difference = {in_difference[15], in_difference[15:1]};
+
+  always_ff @(posedge core_clk) begin
+    if (rst || record_start)
+      part_valid <= 1'b0;
+    else
+      part_valid <= in_valid;
+  end
+
+  fde_clock_gate u_part_gate (
+    .clk         (core_clk),
+    .enable      (in_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (part_clock)
+  );
+
+  always_ff @(posedge part_clock) begin
+    part_phase_low <= {1'b0, in_first[7:0]} + {1'b0, half_difference[7:0]};
+    part_first_high <= in_first[15:8];
+    part_half_high <= half_difference[15:8];
+    part_slope_high <= $signed(in_difference) * $signed({1'b0, span_inv[15:8]});
+    part_slope_low <= $signed(in_difference) * $signed({1'b0, span_inv[7:0]});
+  end
+
   logic               measured_valid;
   logic               measured_clock;
   logic [15:0]        measured_phase;
   logic signed [15:0] measured_slope;
   logic signed [31:0] slope_product;
 
-  assign slope_product = $signed(in_difference) * $signed({1'b0, span_inv});
+  assign slope_product = {part_slope_high[23:0], 8'd0} + {{7{part_slope_low[24]}}, part_slope_low};
 
   always_ff @(posedge core_clk) begin
     if (rst || record_start)
       measured_valid <= 1'b0;
     else
-      measured_valid <= in_valid;
+      measured_valid <= part_valid;
   end
 
   fde_clock_gate u_measured_gate (
     .clk         (core_clk),
-    .enable      (in_valid | rst),
+    .enable      (part_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (measured_clock)
   );
 
   always_ff @(posedge measured_clock) begin
-    measured_phase <= in_first + {in_difference[15], in_difference[15:1]};
+    measured_phase[7:0] <= part_phase_low[7:0];
+    measured_phase[15:8] <= part_first_high + part_half_high + {7'd0, part_phase_low[8]};
     measured_slope <= slope_product[31:16];
   end
 

@@ -23,7 +23,7 @@ SEPARATOR_LATENCY = 6
 # Cycles from a slot at the blender input to the same slot at its output
 BLENDER_LATENCY = 32
 # Cycles from the completing pilot at the tracker input to its estimate at the outputs
-TRACKER_LATENCY = 13
+TRACKER_LATENCY = 14
 PHASOR_LATENCY = 7
 VECTOR_LATENCY = 7
 OUTPUT_LATENCY = 1
