@@ -10,6 +10,7 @@ SIGNOFF_CPUS ?= 4
 
 all: place
 
+include mk/stamps.mk
 include tools/flow.mk
 include tools/sim.mk
 include mk/checks.mk
@@ -30,7 +31,11 @@ test-units:
 SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),build/views/$(master).lib)
 sram-views: $(SRAM_VIEWS)
 
-$(SRAM_VIEWS): scripts/sram_views.py
+$(STAMPS)/sram-views: FORCE
+	+@$(STAMP) $@ $(addprefix --target ,$(SRAM_VIEWS)) scripts/sram_views.py \
+	  $(foreach master,$(SRAM_MASTERS),$(ASAP7_DIR)/lib/NLDM/$(master).lib)
+
+$(SRAM_VIEWS): $(STAMPS)/sram-views
 	$(PYTHON) scripts/sram_views.py --out build/views \
 	  --lib $(foreach master,$(SRAM_MASTERS),$(ASAP7_DIR)/lib/NLDM/$(master).lib)
 

@@ -37,7 +37,11 @@ CHECK_DESIGN = --def $(CHECK_DEF) --lef $(CHECK_LEFS) --spef "$(CHECK_SPEF)" --r
   --work $(CHECKS)/raw --openroad $(OPENROAD) --threads $(CHECK_THREADS)
 
 # parasitics of the routed design, one set for every corner in ASAP7
-$(HANDOFF)/fde_slice.spef: $(CHECK_DEF) scripts/extract_parasitics.tcl
+$(STAMPS)/handoff-spef: $(CHECK_DEF) FORCE
+	+@$(STAMP) $@ --target $(HANDOFF)/fde_slice.spef --text "$(OPENROAD)" \
+	  $(CHECK_DEF) scripts/extract_parasitics.tcl $(CHECK_LEFS) $(CHECK_KIT)/rcx_patterns.rules
+
+$(HANDOFF)/fde_slice.spef: $(STAMPS)/handoff-spef
 	mkdir -p $(@D) $(CHECKS)/raw
 	CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_RC_RULES=$(CHECK_KIT)/rcx_patterns.rules CHECK_SPEF=$@ \
 	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/extract_parasitics.tcl \
@@ -65,39 +69,62 @@ HANDOFF_SESSION = CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_SPEF=$
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	ls -l $^
 
-$(HANDOFF)/fde_slice.gds: $(CHECK_GDS)
+$(STAMPS)/handoff-gds: $(CHECK_DEF) FORCE
+	+@$(STAMP) $@ --target $(HANDOFF)/fde_slice.gds $(CHECK_DEF) $(CHECK_GDS)
+
+$(HANDOFF)/fde_slice.gds: $(STAMPS)/handoff-gds
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(CHECK_GDS) $@
 
 # layout views and the functional SDC, whose port budgets name their reference registers once the tree is built
-$(HANDOFF)/fde_slice.lef $(HANDOFF)/fde_slice.v $(HANDOFF)/fde_slice_func.sdc &: $(CHECK_DEF) \
-  $(HANDOFF)/fde_slice.spef constraints/func.sdc scripts/handoff_views.tcl scripts/load_design.tcl
+$(STAMPS)/handoff-views: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef FORCE
+	+@$(STAMP) $@ $(foreach view,fde_slice.lef fde_slice.v fde_slice_func.sdc,--target $(HANDOFF)/$(view)) \
+	  --text "$(OPENROAD)" $(CHECK_DEF) $(HANDOFF)/fde_slice.spef constraints/func.sdc scripts/handoff_views.tcl \
+	  scripts/load_design.tcl $(CHECK_LEFS) $(CHECK_LIBS_SS)
+
+$(HANDOFF)/fde_slice.lef $(HANDOFF)/fde_slice.v $(HANDOFF)/fde_slice_func.sdc &: $(STAMPS)/handoff-views
 	HANDOFF_LEF=$(HANDOFF)/fde_slice.lef HANDOFF_VERILOG=$(HANDOFF)/fde_slice.v \
 	  HANDOFF_SDC=$(HANDOFF)/fde_slice_func.sdc CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(CHECK_LIBS_SS)" \
 	  CHECK_REFERENCE_PINS=1 $(HANDOFF_SESSION) > $(HANDOFF)/views.log 2>&1 || { tail -20 $(HANDOFF)/views.log; exit 1; }
 
-$(HANDOFF)/fde_slice_shift.sdc: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef constraints/shift.sdc scripts/handoff_views.tcl \
-  scripts/load_design.tcl
+$(STAMPS)/handoff-shift: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef FORCE
+	+@$(STAMP) $@ --target $(HANDOFF)/fde_slice_shift.sdc --text "$(OPENROAD)" \
+	  $(CHECK_DEF) $(HANDOFF)/fde_slice.spef constraints/shift.sdc scripts/handoff_views.tcl scripts/load_design.tcl \
+	  $(CHECK_LEFS) $(CHECK_LIBS_SS)
+
+$(HANDOFF)/fde_slice_shift.sdc: $(STAMPS)/handoff-shift
 	HANDOFF_SDC=$@ CHECK_SDC=constraints/shift.sdc CHECK_LIBS="$(CHECK_LIBS_SS)" CHECK_REFERENCE_PINS=1 \
 	  $(HANDOFF_SESSION) > $(HANDOFF)/shift.log 2>&1 || { tail -20 $(HANDOFF)/shift.log; exit 1; }
 
 # Each timing model comes from a session with its corner alone, and from constraints without the driving
 # cells, which would otherwise add the clock port's driver to every arc.
-$(HANDOFF)/model.sdc: constraints/func.sdc
+$(STAMPS)/handoff-model-sdc: FORCE
+	+@$(STAMP) $@ --target $(HANDOFF)/model.sdc constraints/func.sdc
+
+$(HANDOFF)/model.sdc: $(STAMPS)/handoff-model-sdc
 	mkdir -p $(@D)
-	grep -v "^set_driving_cell" $< > $@
+	grep -v "^set_driving_cell" constraints/func.sdc > $@
 
-$(HANDOFF)/fde_slice_ss.lib: MODEL_CORNER := SS
-$(HANDOFF)/fde_slice_ff.lib: MODEL_CORNER := FF
+$(HANDOFF)/fde_slice_ss.lib $(STAMPS)/handoff-model-ss: MODEL_CORNER := SS
+$(HANDOFF)/fde_slice_ff.lib $(STAMPS)/handoff-model-ff: MODEL_CORNER := FF
 
-$(HANDOFF)/fde_slice_ss.lib $(HANDOFF)/fde_slice_ff.lib: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef $(HANDOFF)/model.sdc \
-  scripts/handoff_views.tcl scripts/load_design.tcl
+$(STAMPS)/handoff-model-ss $(STAMPS)/handoff-model-ff: $(STAMPS)/handoff-model-%: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef \
+  $(HANDOFF)/model.sdc FORCE
+	+@$(STAMP) $@ --target $(HANDOFF)/fde_slice_$*.lib --text "$(OPENROAD) $(MODEL_CORNER)" \
+	  $(CHECK_DEF) $(HANDOFF)/fde_slice.spef $(HANDOFF)/model.sdc scripts/handoff_views.tcl scripts/load_design.tcl \
+	  $(CHECK_LEFS) $(CHECK_LIBS_$(MODEL_CORNER))
+
+$(HANDOFF)/fde_slice_ss.lib $(HANDOFF)/fde_slice_ff.lib: $(HANDOFF)/fde_slice_%.lib: $(STAMPS)/handoff-model-%
 	HANDOFF_LIB=$@ CHECK_SDC=$(HANDOFF)/model.sdc CHECK_CORNER=$(MODEL_CORNER) \
 	  CHECK_LIBS="$(CHECK_LIBS_$(MODEL_CORNER))" $(HANDOFF_SESSION) > $(HANDOFF)/model_$(MODEL_CORNER).log 2>&1 \
 	  || { tail -20 $(HANDOFF)/model_$(MODEL_CORNER).log; exit 1; }
 
 # The lane report goes along whatever its verdict; only a report that could not be made stops the hand-off.
-$(HANDOFF)/fde_slice_lanes.txt: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef $(LANE_SCRIPTS)
+$(STAMPS)/handoff-lanes: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef FORCE
+	+@$(STAMP) $@ --target $(HANDOFF)/fde_slice_lanes.txt --text "$(OPENROAD)" \
+	  $(CHECK_DEF) $(CHECK_SPEF) constraints/func.sdc $(LANE_SCRIPTS) $(CHECK_LEFS) $(CHECK_LIBS_SS) $(CHECK_LIBS_FF)
+
+$(HANDOFF)/fde_slice_lanes.txt: $(STAMPS)/handoff-lanes
 	$(LANE_REPORT) > /dev/null || grep -q "^lanes SS FF: FAIL, [0-9]* misses$$" $(CHECKS)/lanes.txt
 	cp $(CHECKS)/lanes.txt $@
 
