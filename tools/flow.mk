@@ -30,7 +30,12 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL
 
 synth: $(FLOW_NETLIST)
 
-$(FLOW_NETLIST): $(FLOW_RTL) constraints/func.sdc tools/synth.tcl
+# gatesyn writes the same netlist at any thread count, so the count is no setting of synthesis.
+$(STAMPS)/synth: FORCE
+	+@$(STAMP) $@ --target $(FLOW_NETLIST) --text "$(GATESYN) $(SYNTH_DONT_USE)" \
+	  $(FLOW_RTL) constraints/func.sdc tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
+
+$(FLOW_NETLIST): $(STAMPS)/synth
 	mkdir -p $(@D)
 	SYNTH_TOP=fde_slice SYNTH_RTL="$(FLOW_RTL)" SYNTH_SDC=constraints/func.sdc \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
@@ -48,9 +53,18 @@ FLOORPLAN_LEFS := $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_DIR)/
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.py flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/capture_band.tcl flow/scan_stitch.tcl flow/placed.tcl
 
+# The layout steps are not known to give the same result at any thread count, so the count is one of
+# their settings. Each step's stamp also takes flow/config.mk and every constraint that its hooks read,
+# since an earlier step may well give the same database after such a change.
+LAYOUT_SETTINGS = $(LAYPNR) $(FLOW_THREADS)
+
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) constraints/func.sdc $(FLOORPLAN_SCRIPTS)
+$(STAMPS)/floorplan: $(FLOW_NETLIST) FORCE
+	+@$(STAMP) $@ --target $(FLOW_RESULTS)/2_floorplan.odb --text "$(LAYOUT_SETTINGS)" \
+	  $(FLOW_NETLIST) constraints/func.sdc $(FLOORPLAN_SCRIPTS) $(FLOORPLAN_LEFS)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	mkdir -p $(FLOW_RESULTS) $(FLOW_BUILD)/floorplan
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -62,7 +76,11 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) constraints/func.sdc $(FLOORPLA
 
 place: $(FLOW_PLACED_DEF)
 
-$(FLOW_PLACED_DEF): $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(STAMPS)/place: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	+@$(STAMP) $@ --target $(FLOW_PLACED_DEF) --text "$(LAYOUT_SETTINGS)" \
+	  $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS) flow/config.mk
+
+$(FLOW_PLACED_DEF): $(STAMPS)/place
 	/usr/bin/time -f "placement: %e s, %M kB" $(ORFS) do-place
 
 # clock trees
@@ -75,7 +93,12 @@ CTS_SCRIPTS := flow/lanes.tcl flow/clock_prep.tcl flow/clock_tree.tcl flow/lane_
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_PLACED_DEF) $(CTS_SCRIPTS) constraints/func.sdc
+$(STAMPS)/cts: $(FLOW_PLACED_DEF) FORCE
+	+@$(STAMP) $@ --target $(FLOW_RESULTS)/4_cts.odb --text "$(LAYOUT_SETTINGS) $(CTS_OPTIONS)" \
+	  $(FLOW_PLACED_DEF) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(CTS_SCRIPTS) \
+	  constraints/func.sdc constraints/shift.sdc flow/config.mk
+
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts
 	/usr/bin/time -f "clock tree: %e s, %M kB" $(ORFS) CTS_ARGS="$(CTS_OPTIONS)" do-cts
 
 # global and detailed routing
@@ -83,12 +106,21 @@ ROUTE_SCRIPTS := flow/route_prep.tcl flow/modes.tcl
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+$(STAMPS)/grt: $(FLOW_RESULTS)/4_cts.odb FORCE
+	+@$(STAMP) $@ --target $(FLOW_RESULTS)/5_1_grt.odb --text "$(LAYOUT_SETTINGS)" \
+	  $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(ROUTE_SCRIPTS) constraints/func.sdc constraints/shift.sdc \
+	  flow/config.mk
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	/usr/bin/time -f "global route: %e s, %M kB" $(ORFS) do-5_1_grt
 
 route: $(FLOW_RESULTS)/5_2_route.odb
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(STAMPS)/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
+	+@$(STAMP) $@ --target $(FLOW_RESULTS)/5_2_route.odb --text "$(LAYOUT_SETTINGS)" \
+	  $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk
+
+$(FLOW_RESULTS)/5_2_route.odb: $(STAMPS)/route
 	/usr/bin/time -f "detailed route: %e s, %M kB" $(ORFS) do-5_2_route
 
 # Setup and hold in both modes at SS and FF on extracted parasitics, each in a session of its own;
@@ -110,7 +142,13 @@ endef
 ECO_DIR := $(FLOW_BUILD)/eco
 eco: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/timing_report.tcl
+$(STAMPS)/eco: $(FLOW_RESULTS)/5_2_route.odb FORCE
+	+@$(STAMP) $@ --target $(FLOW_RESULTS)/5_route.odb --text "$(LAYOUT_SETTINGS)" \
+	  $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/eco.tcl flow/extract.tcl flow/timing_report.tcl \
+	  constraints/func.sdc constraints/shift.sdc flow/config.mk $(ASAP7_DIR)/rcx_patterns.rules $(ASAP7_DIR)/setRC.tcl \
+	  $(TIMING_LIBS_slow) $(TIMING_LIBS_fast)
+
+$(FLOW_RESULTS)/5_route.odb: $(STAMPS)/eco
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
 	EXTRACT_DB=$(FLOW_RESULTS)/5_2_route.odb EXTRACT_RULES=$(ASAP7_DIR)/rcx_patterns.rules EXTRACT_SPEF=$(ECO_DIR)/routed.spef \
@@ -127,7 +165,11 @@ FLOW_FINAL := $(FLOW_BUILD)/final
 
 final: $(FLOW_FINAL)/fde_slice.def
 
-$(FLOW_FINAL)/fde_slice.def: $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+$(STAMPS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
+	+@$(STAMP) $@ --target $(FLOW_FINAL)/fde_slice.def --text "$(LAYOUT_SETTINGS)" \
+	  $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FINAL_SCRIPTS) flow/config.mk
+
+$(FLOW_FINAL)/fde_slice.def: $(STAMPS)/final
 	/usr/bin/time -f "final: %e s, %M kB" $(ORFS) do-final do-gds
 	mkdir -p $(@D)
 	cp $(FLOW_RESULTS)/6_final.gds $(@D)/fde_slice.gds
@@ -138,7 +180,12 @@ TIMING_LIBS_slow := $(call asap7_libs,SS) $(SYNTH_MACRO_LIBS)
 TIMING_LIBS_fast := $(call asap7_libs,FF) $(SYNTH_MACRO_LIBS)
 timing-placed: $(FLOW_BUILD)/timing/placed.txt
 
-$(FLOW_BUILD)/timing/placed.txt: $(FLOW_PLACED_DEF) constraints/func.sdc constraints/shift.sdc flow/timing_report.tcl
+$(STAMPS)/timing-placed: $(FLOW_PLACED_DEF) FORCE
+	+@$(STAMP) $@ --target $(FLOW_BUILD)/timing/placed.txt --text "$(LAYPNR)" \
+	  $(FLOW_PLACED_DEF) $(FLOW_RESULTS)/3_place.odb constraints/func.sdc constraints/shift.sdc flow/timing_report.tcl \
+	  $(ASAP7_DIR)/setRC.tcl $(TIMING_LIBS_slow) $(TIMING_LIBS_fast)
+
+$(FLOW_BUILD)/timing/placed.txt: $(STAMPS)/timing-placed
 	mkdir -p $(@D)
 	for run in func:slow func:fast shift:slow shift:fast; do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
@@ -157,8 +204,13 @@ TIMING_LIBS_typical := $(call asap7_libs,TT) $(SYNTH_MACRO_LIBS)
 FINAL_TIMING := $(FLOW_BUILD)/timing/final
 timing-final: $(FINAL_TIMING)/summary.txt
 
-$(FINAL_TIMING)/summary.txt: $(FLOW_FINAL)/fde_slice.def constraints/func.sdc constraints/shift.sdc \
-  flow/timing_report.tcl flow/clock_report.tcl flow/lanes.tcl
+$(STAMPS)/timing-final: $(FLOW_FINAL)/fde_slice.def FORCE
+	+@$(STAMP) $@ --target $(FINAL_TIMING)/summary.txt --text "$(LAYPNR)" \
+	  $(FLOW_FINAL)/fde_slice.def $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef constraints/func.sdc \
+	  constraints/shift.sdc flow/timing_report.tcl flow/clock_report.tcl flow/lanes.tcl $(ASAP7_DIR)/setRC.tcl \
+	  $(TIMING_LIBS_slow) $(TIMING_LIBS_fast) $(TIMING_LIBS_typical)
+
+$(FINAL_TIMING)/summary.txt: $(STAMPS)/timing-final
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(call timing_runs,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,$(@D))
@@ -179,7 +231,12 @@ $(FINAL_TIMING)/summary.txt: $(FLOW_FINAL)/fde_slice.def constraints/func.sdc co
 EQUIV_DIR := $(FLOW_BUILD)/equiv
 equiv-placed: $(EQUIV_DIR)/report.json
 
-$(EQUIV_DIR)/report.json: $(FLOW_PLACED_DEF) tools/equiv_netlist.py
+$(STAMPS)/equiv-placed: $(FLOW_PLACED_DEF) FORCE
+	+@$(STAMP) $@ --target $(EQUIV_DIR)/report.json --text "$(GATESYN) $(EQCHECK)" \
+	  $(FLOW_PLACED_DEF) $(FLOW_BUILD)/fde_slice.placed.v $(FLOW_BUILD)/synth/stages $(FLOW_RTL) tools/equiv_netlist.py \
+	  $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
+
+$(EQUIV_DIR)/report.json: $(STAMPS)/equiv-placed
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top fde_slice $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) --remove-port scan_out \

@@ -21,7 +21,10 @@ SIM_NETLIST_RUN := /usr/bin/time -f "%e s, %M kB" $(POPPY) sim -nospecify --time
 
 .PHONY: scan-shift x-check
 
-$(SIM_FLAVOURS): scripts/cell_flavours.py $(SIM_RVT_MODELS)
+$(STAMPS)/cell-flavours: FORCE
+	+@$(STAMP) $@ --target $(SIM_FLAVOURS) scripts/cell_flavours.py $(SIM_RVT_MODELS)
+
+$(SIM_FLAVOURS): $(STAMPS)/cell-flavours
 	mkdir -p $(@D)
 	$(PYTHON) scripts/cell_flavours.py $(SIM_RVT_MODELS) -o $@
 
