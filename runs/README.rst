@@ -69,3 +69,13 @@ estimated. Area is standard-cell area in um2 without the SRAMs.
      - 0
      - 8,940
      - `release_d2550c0.rst <release_d2550c0.rst>`_
+   * - mutants-18042cc
+     - 18042cc
+     - mutant check, survivors reviewed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutants.rst <mutants.rst>`_

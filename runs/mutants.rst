@@ -1,0 +1,185 @@
+Surviving mutants
+=================
+
+The sign-off mutant check at 18042cc catches 26 of 30 mutants drawn over all modules (86.7%, against a bar of 85%)
+and 14 of 20 drawn in control logic (70.0%, at its bar of 70%). We went through the ten survivors against the RTL and
+the specification to see whether any of them changes what the slice does at its ports. None does, so the bench is
+unchanged and the figures stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 40 44
+
+   * - Mutant
+     - Draw
+     - Location and change
+     - Outcome
+   * - 11
+     - all
+     - ``fde_cordic_vector.sv:108``, ``rst`` stuck at 1 in the clock-gate enable of
+       ``u_pilot_tracker.u_angle.stage[2]``
+     - equivalent, the stage loads more often and nothing reads the extra loads
+   * - 15
+     - all
+     - ``fde_pilot_tracker.sv:153``, ``tag_second`` stuck at 1 in ``store_second``
+     - equivalent, ``angle_second`` takes extra loads only in records that never read it
+   * - 25
+     - all
+     - ``fde_ram_calibration.sv:28``, ``read_pending`` loses its reset
+     - equivalent, the extra load of the read data register is overwritten before it is read
+   * - 26
+     - all
+     - ``fde_clock_mux.sv:9``, ``clk_scan`` inverted in the ``rxb`` clock mux
+     - equivalent at the RTL's ports, band B's domain shows nothing at a port in scan mode
+   * - 95
+     - control
+     - ``fde_ram_twiddle.sv:32``, ``~engine_step`` stuck at 1 in the ``stale`` update (FFT table)
+     - equivalent, the extra refresh rereads the word the macro already shows
+   * - 99
+     - control
+     - ``fde_sdf_butterfly.sv:82``, ``previous_flush`` inverted in ``u_ifft.group[2].u_bf2i``
+     - equivalent, the one tag that the kept outputs depend on is read after an even number of cycles
+   * - 100
+     - control
+     - ``fde_sdf_butterfly.sv:202``, ``rst`` stuck at 0 in the output gate enable of ``u_ifft.group[2].u_bf2i``
+     - equivalent, the output register is read only with its valid
+   * - 104
+     - control
+     - ``fde_overlap.sv:64``, ``state == RECORD_IDLE`` stuck at 1 in ``start_accept``
+     - equivalent, the register port raises ``start_request`` only while the state is idle
+   * - 105
+     - control
+     - ``fde_separator.sv:243``, ``rst`` inverted in the output gate enable
+     - equivalent, the blender reads the separator's outputs only with their valid
+   * - 107
+     - control
+     - ``fde_blender.sv:281``, ``rst || record_start`` stuck at 0 for ``tap_started`` and ``tap_block``
+     - equivalent at the ports, the block numbers are only compared with each other and checked by assertions
+
+To back the reasoning, each mutant was applied by hand to a scratch copy of the RTL and every bench run was repeated
+with a monitor bound to ``fde_slice`` that prints all output ports whenever one changes. For all ten mutants and all
+eleven runs the printout equals that of the real RTL, line for line, both with flops initialized to zero and to ones.
+Mutant 107 needs the RTL assertions switched off for this, because they stop the runs (see below).
+
+Reasons
+=======
+
+Mutant 11
+---------
+
+``held`` of stage 2 (line 114) is read only through ``stage_next[3]`` (line 90), and stage 3 loads only at an edge
+with ``stage_valid[2]`` high. That edge comes one edge after one with ``stage_valid[1]`` high (line 98), at which
+stage 2 loaded in both designs from the same ``stage_state[1]``. The mutant adds loads only at edges with
+``stage_valid[1]`` low, and each is replaced at the next edge with ``stage_valid[1]`` high before stage 3 takes it.
+``out_angle`` loads only with ``stage_valid[6]`` (lines 124 and 130). Only the clock power changes.
+
+Mutant 15
+---------
+
+``angle_second`` (line 174) is read only at line 205, when the pilot that completes a pair is ``PILOT1``. That happens
+only in a record in which the ``PILOT2`` bin leaves the separator first. ``PILOT`` is changed only while ``busy`` is 0
+(fde_slice interface, section Control), so the order is the same for every block of a record. In such a record every
+pilot that does not complete a pair is a ``PILOT2`` bin, ``tag_second`` is 1 for it, and ``store_second`` is the same
+as before. In a record with ``PILOT1`` first, the mutant also loads ``angle_second`` with the ``PILOT1`` angle, but that
+record never reads it. A pair completes only after the other pilot of the same block has arrived (lines 43 and 44), so
+the next reversed record writes ``angle_second`` before its first read. A core reset clears the arrival flags and
+tags (lines 47 to 50, 79 and 80).
+
+Mutant 25
+---------
+
+Without its reset, ``read_pending`` takes ``enable & ~write`` during reset too. The enable is
+``engine_enable | table_access`` (``fde_blender.sv`` line 187), and both terms come from registers that reset
+(``fde_blender.sv`` line 170, ``fde_regport.sv`` line 248), so from the second reset edge on it is 0 in both designs.
+Even for a one-cycle reset the only difference is one more load of ``read_data`` at the first edge after it. Nothing
+reads that value. The register port takes ``read_data`` at the end of ``PORT_WAIT3``, two edges after its own read
+has reloaded it (``fde_regport.sv`` line 341), and the blender's calibration multipliers take it at stage 3 of the
+slot whose read was issued at stage 1.
+
+Mutant 26
+---------
+
+With ``scan_mode`` low the mux passes ``rxb_clk`` and nothing changes. With ``scan_mode`` high, band B's receiver and
+the write side of its FIFO run on the falling edges of ``scan_clk``. The ports that work in that mode are the
+register port and the capture bus, which use the core and mem muxes. ``scan_out`` is tied to 0 in the RTL
+(``fde_slice.sv`` line 40) until the chains are stitched. Band B shows at a port only through a record (``lock_b``,
+``PAIR_OFFSET``, the output), and records are not run in scan mode (fde_slice interface, section Ports, row
+``scan_mode``). The only other path, ``overflow_b``, cannot fire either way, because the core side reads the FIFO in
+every cycle in which it holds a word (``fde_rx_fifo.sv`` line 159) and both sides run on ``scan_clk``. Once the
+chains are stitched, chain 13 would shift on the other clock edge, and that shows only at ``scan_out`` of the netlist.
+
+Mutant 95
+---------
+
+With the mutant a step no longer clears ``stale``, so after a step taken while ``stale`` is set, the FFT table makes
+one more refresh read at the next cycle without a step or a table access. That step read the entry of
+``exponent_next`` (``fde_sdf_twiddle.sv`` line 85), which became ``exponent_now`` at the same edge (line 73). The
+refresh reads ``exponent_now``, which changes only with a step, and its entry has not been written since, because a
+write is a table access, after which both designs refresh anyway. The refresh therefore returns the word that the
+macro already shows. ``table_rdata`` loads only after a register read (lines 64 and 78).
+
+Mutant 99
+---------
+
+The mutant inverts the register's output wherever it is read, including its own hold path, so when not updated the
+register toggles at every edge and ``leaving_flush`` (line 80) reads its inverse. A tag read k cycles after the update
+at position 255 is right for even k and inverted for odd k. In this stage (IFFT, BF2I of span 32) the register is
+read for input positions 0 to 31, which carry the previous block's positions 224 to 255. The IFFT takes every block
+as 256 consecutive slots from the separator (specification and plan, section Separator), and the stages ahead of
+this one hold 31 elements, so the only gap in this stage's input falls between positions 224 and 225. Position p of
+the next block therefore arrives exactly p + 1 cycles after the update.
+
+The W256 twiddle passes tags element by element. The span-64 stage gives its output positions 192 to 255 the tag of
+its input position 255, and the span-128 stage gives its output positions 64 to 127 the tags of its input positions
+192 to 255 and its positions 128 to 255 the tag of its input position 255. Every kept output position (64 to 255)
+therefore carries the tag that this stage emits for its position 255. That tag is read at input position 31, 32
+cycles after the update, and is right. The wrong tags, read at input positions 0, 2 and so on up to 30, reach final
+positions 32 to 62, which the output stage drops (``fde_output.sv`` line 25). Valid and first tags are not affected.
+
+Mutant 100
+----------
+
+Without ``rst`` in the enable, ``out_re`` and ``out_im`` (lines 207 to 210) keep their values through a reset
+instead of loading. The next stage, the IFFT's W256 twiddle, loads them into its fetch stage during reset in both
+designs, but after reset it loads only with ``in_valid``, which is this stage's ``out_valid`` (line 218), and that is
+high only after an edge at which ``out_re`` and ``out_im`` were loaded from a valid element. The values taken during
+reset move down valid-qualified stages and into delay-line entries that the first block after reset never emits
+(``started`` is 0, line 78), so none reaches ``out_sample``.
+
+Mutant 104
+----------
+
+``start_request`` is registered from a decode in which ``busy`` was 0 (``fde_regport.sv`` line 202), and ``busy``
+is ``state != RECORD_IDLE`` (``fde_overlap.sv`` line 107). The state leaves ``RECORD_IDLE`` only on
+``start_request`` (line 73), and ``start_request`` is never high in two cycles running, because ``register_write``
+is high only in ``PORT_DECODE``, which is followed by three wait states (``fde_regport.sv`` lines 125 to 137).
+Whenever ``start_request`` is high the state is therefore ``RECORD_IDLE``, and the term that the mutant removes is
+redundant.
+
+Mutant 105
+----------
+
+With the enable at ``tag_valid[4] | ~rst`` the output registers (lines 248 to 266) load in every cycle outside reset
+instead of only with ``tag_valid[4]``. ``out_valid`` (lines 233 to 238) is unchanged. The blender reads the
+separator's outputs only together with that valid: directly in ``slot_pilot[0]`` (``fde_blender.sv`` line 94),
+``engine_enable`` (line 172) and the band delay enables (line 209), or through its tag pipeline. The tag stages run
+on a clock that stays on for 31 cycles after the last valid slot (lines 105 to 119) and so take the extra values,
+but every use of a stage's ``first``, ``flush``, ``bin_valid`` or ``double`` bit is qualified by that stage's own
+valid (line 98, line 284, line 406, the output registers, and ``block_start`` and the offset gate in
+``fde_blender_angle.sv``). ``engine_address`` and ``slot_second`` are used only under ``engine_enable`` and
+``slot_pilot``.
+
+Mutant 107
+----------
+
+``tap_started`` and ``tap_block`` are no longer cleared by a reset or a start, so the block numbers of a record
+continue from the previous record instead of starting at 0. ``tap_block`` goes to the tracker as ``pilot_block``
+(line 308), where it is only compared with the other pilot's number (``fde_pilot_tracker.sv`` lines 43, 56 and 57)
+and passed on as ``estimate_block``. The rotation takes the estimate at slot 0 of each block by timing
+(``fde_blender_angle.sv`` lines 37 to 42), and ``estimate_block`` is read only by assertions. Adding the same offset
+to every block number of a record changes no comparison, so the pairing, the estimates and the output are the same.
+
+The RTL assertions do catch this mutant. The pilot-loop assertion, which waits for the estimate of its own block
+number (``fde_blender.sv`` lines 535 and 568), fails in the second record of the runs ``pilot``, ``framing``,
+``reset_core``, ``reset_rx`` and ``stop_flush``. The mutant check builds the design without assertions, so there it
+survives.
