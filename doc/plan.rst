@@ -803,3 +803,7 @@ netlists against the vectors it writes. The bench runs are:
 The model's own tests in ``tests/model/`` cover the transforms with impulses and tones, and compare the slice with
 linear convolution and with an ideal floating-point stitch at both delay limits. The tracker asserts its 21-cycle
 bound (in the blender, which sees both ends of the loop) and the overlap buffer asserts that no write hits an unread row, in every run.
+
+Registers held in unpacked arrays are declared with descending ranges (``[7:0]``, not ``[0:7]``). The sign-off
+register proof reads an upward array as a vector numbered from the other end, so ``stage_valid[1]`` of the netlist
+met element 6 of the RTL there and the proof could not pair the CORDIC pipelines and the tracker's tags.

@@ -81,7 +81,7 @@ module fde_cordic_vector
   // pipeline
   state_t stage_state [1:6];
   state_t stage_next  [1:7];
-  logic   stage_valid [0:7];
+  logic   stage_valid [7:0];
 
   assign stage_valid[0] = in_valid;
   assign stage_next[1] = iterate(first, 1);

@@ -55,7 +55,7 @@ module fde_phasor (
   // pipeline
   state_t stage_state [1:6];
   state_t stage_next  [1:7];
-  logic   stage_valid [0:7];
+  logic   stage_valid [7:0];
 
   assign stage_valid[0] = in_valid;
 

@@ -66,9 +66,9 @@ module fde_pilot_tracker
   end
 
   // tags beside the measurement
-  logic tag_valid     [0:TAG_STAGES];
-  logic tag_second    [0:TAG_STAGES];
-  logic tag_completes [0:TAG_STAGES];
+  logic tag_valid     [TAG_STAGES:0];
+  logic tag_second    [TAG_STAGES:0];
+  logic tag_completes [TAG_STAGES:0];
 
   assign tag_valid[0] = pilot_valid;
   assign tag_second[0] = pilot_second;

@@ -86,10 +86,3 @@ scheme = "qualified"
 from = ["u_rx_a.u_fifo.g_entry[*].entry_data", "u_rx_b.u_fifo.g_entry[*].entry_data"]
 reason = "FIFO words, read only after the synchronized write pointer shows them written"
 
-# The register-by-register comparison with the RTL finds next-state differences in the two CORDIC
-# pipelines and the tracker's tag registers, while the equivalence tool proves the placed netlist equal
-# to the RTL and the gate-level bench runs match the model. Their cause is not found yet, so what these
-# registers feed is judged by the random runs instead of the proof.
-[[retimed]]
-registers = ["u_pilot_tracker.*", "u_blender.u_phasor.*"]
-reason = "CORDIC pipelines whose registers the proof cannot match, although the netlist is proved equal to the RTL as a whole"
