@@ -79,3 +79,33 @@ estimated. Area is standard-cell area in um2 without the SRAMs.
      - n/a
      - n/a
      - `mutants.rst <mutants.rst>`_
+   * - fit-pipeline
+     - 18042cc
+     - detailed placement
+     - +18.7
+     - 0
+     - -6.7
+     - n/a
+     - n/a
+     - 8,279
+     - `Fit pipeline <fit_pipeline.rst>`_
+   * - signoff-18042cc
+     - 18042cc
+     - whole sign-off
+     - +39.5
+     - 0
+     - +13.2
+     - not kept
+     - 0
+     - 9,000
+     - `Whole sign-off at 18042cc <signoff_18042cc.rst>`_
+   * - signoff-e31e7ac
+     - e31e7ac
+     - whole sign-off, recorded
+     - +39.5
+     - 0
+     - +13.2
+     - 32 edges (adjusted)
+     - 0
+     - 9,000
+     - `Register proof <register_proof.rst>`_
