@@ -4,6 +4,11 @@ POPPY ?= poppy
 PYTHON ?= python3
 SIM_THREADS ?= 4
 
+# stamps, when this file is used on its own
+ifndef STAMP
+include mk/stamps.mk
+endif
+
 SIM_BUILD ?= build/sim
 SIM_CHECKS ?= build/checks
 SIM_SYNTH_NETLIST ?= build/flow/synth/fde_slice.v
