@@ -109,3 +109,13 @@ estimated. Area is standard-cell area in um2 without the SRAMs.
      - 0
      - 9,000
      - `Register proof <register_proof.rst>`_
+   * - release-0748d32
+     - 0748d32
+     - whole sign-off, clean checkout
+     - +39.5
+     - 0
+     - +13.2
+     - 32 edges (adjusted)
+     - 0
+     - 9,000
+     - `Whole sign-off from a clean checkout at 0748d32 <release_0748d32.rst>`_
