@@ -1013,6 +1013,26 @@ module fde_tb;
     reg_write32(STATUS, 32'hFFFF_FFFF);
     check_register(STATUS, 32'h0, "STATUS after clearing every sticky bit");
 
+    // A core clock at a third of its rate reads fewer words than either band writes, so both FIFOs
+    // must drop words. The receivers write whether or not a record is armed.
+    begin
+      real nominal;
+      nominal = core_period;
+      core_period = 3.0 * nominal;
+      #600.0;
+      core_period = nominal;
+      #(10.0 * nominal);
+      read_status(value);
+      if (value !== (32'h1 << OVERFLOW_A | 32'h1 << OVERFLOW_B))
+        fail($sformatf("STATUS %s after the core clock ran slower than the forwarded clocks, both overflows expected",
+                       hex32(value)));
+      reg_write32(STATUS, 32'h1 << OVERFLOW_A);
+      check_register(STATUS, 32'h1 << OVERFLOW_B, "STATUS after clearing overflow_a");
+      reg_write32(STATUS, 32'h1 << OVERFLOW_B);
+      #200.0;
+      check_register(STATUS, 32'h0, "STATUS after clearing overflow_b, with the core clock at its rate again");
+    end
+
     // the refused word-0 write left the staging register alone
     reg_write32(CAL + 10'd41, 32'h0F0F_0F0F);
     check_register(CAL + 10'd40, staged, "row 20 word 0 staged before the refused write");
