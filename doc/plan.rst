@@ -780,8 +780,9 @@ netlists against the vectors it writes. The bench runs are:
    * - ``test=capacity``
      - both bands at 748.8 MS/s, no sample lost, ``FIGURE capacity_msps``
    * - ``test=registers``
-     - every register, reset values, table access while busy, calibration word orders, both overflow bits with the
-       core clock slowed below the forwarded clocks' word rate, an access in the first cycle after a core reset
+     - every register, reset values, table access while busy and from the first read that shows the flush done,
+       calibration word orders, both overflow bits with the core clock slowed below the forwarded clocks' word
+       rate, an access in the first cycle after a core reset
    * - ``test=reset_core``, ``test=reset_rx``, ``test=reset_mem``
      - each reset alone, in mid-traffic and at its minimum width, then traffic from the first cycle that accepts it;
        the core reset also in an output pause and during a calibration read

@@ -998,9 +998,24 @@ module fde_tb;
     if (value !== (32'h1 << TABLE_ERROR | 32'h1 << BUSY))
       fail($sformatf("STATUS %s after table accesses while busy", hex32(value)));
 
-    // a stop before pairing flushes with no block
+    // A stop before pairing flushes with no block. The tables are the port's again from the first read
+    // that shows busy low, so writes straight after it must all land.
     reg_write32(CTRL, 32'h0);
-    wait_idle(6000.0);
+    poll_status(32'h1 << BUSY, 32'h0, 6000.0, "waiting for the flush of a record that never paired", value);
+    reg_write32(CAL + 10'd41, 32'h0F0F_0F0F);
+    rows[20] = {32'h0F0F_0F0F, staged};
+    for (int row = 50; row < 58; row++) begin
+      rows[row] = {$urandom, $urandom};
+      reg_write32(CAL + 10'(2 * row), rows[row][31:0]);
+      reg_write32(CAL + 10'(2 * row + 1), rows[row][63:32]);
+    end
+    for (int i = 20; i < 24; i++) begin
+      twiddle_fft[i] = $urandom;
+      twiddle_ifft[i] = $urandom;
+      reg_write32(TWIDDLE_FFT + 10'(i), twiddle_fft[i]);
+      reg_write32(TWIDDLE_IFFT + 10'(i), twiddle_ifft[i]);
+    end
+    #400.0;
     check_register(CTRL, 32'h0, "CTRL after the stop");
     check_register(BLOCK_COUNT, 32'h0, "BLOCK_COUNT after a record that never paired");
     check_register(TWIDDLE_FFT + 10'd5, twiddle_fft[5] & 32'h0FFF_FFFF, "FFT twiddle after a refused write");
@@ -1033,11 +1048,18 @@ module fde_tb;
       check_register(STATUS, 32'h0, "STATUS after clearing overflow_b, with the core clock at its rate again");
     end
 
-    // the refused word-0 write left the staging register alone
-    reg_write32(CAL + 10'd41, 32'h0F0F_0F0F);
+    // the refused word-0 write left the staging register alone, and every write after the flush landed
     check_register(CAL + 10'd40, staged, "row 20 word 0 staged before the refused write");
     check_register(CAL + 10'd41, 32'h0F0F_0F0F, "row 20 word 1");
-    rows[20] = {32'h0F0F_0F0F, staged};
+    for (int row = 50; row < 58; row++) begin
+      check_register(CAL + 10'(2 * row), rows[row][31:0], "calibration word 0 written as the flush ended");
+      check_register(CAL + 10'(2 * row + 1), rows[row][63:32], "calibration word 1 written as the flush ended");
+    end
+    for (int i = 20; i < 24; i++) begin
+      check_register(TWIDDLE_FFT + 10'(i), twiddle_fft[i] & 32'h0FFF_FFFF, "FFT twiddle written as the flush ended");
+      check_register(TWIDDLE_IFFT + 10'(i), twiddle_ifft[i] & 32'h0FFF_FFFF,
+                     "IFFT twiddle written as the flush ended");
+    end
 
     // A request raised during a core reset and held high across its release is never executed.
     core_reset_assert();
