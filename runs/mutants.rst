@@ -183,3 +183,143 @@ The RTL assertions do catch this mutant. The pilot-loop assertion, which waits f
 number (``fde_blender.sv`` lines 535 and 568), fails in the second record of the runs ``pilot``, ``framing``,
 ``reset_core``, ``reset_rx`` and ``stop_flush``. The mutant check builds the design without assertions, so there it
 survives.
+
+Second draw (seed 1)
+====================
+
+A review ran the mutant check with ``--seed 1`` on the same RTL. It caught 23 of 30 mutants over all modules
+(76.7%, against the bar of 85%) and 18 of 20 in control logic (90.0%). Two of the nine survivors change what the
+ports show, and the registers run now catches both. Mutant 6 stops ``overflow_b`` from ever setting, which no run
+could see because the core never fell behind, so the run slows ``core_clk`` below the forwarded clocks' word rate
+and checks both overflow bits. Mutant 5 lets ``busy`` fall while the flush blocks still read the tables, so the run
+writes the tables from the first read that shows ``busy`` low and checks that every write landed. The five other
+survivors of the draw over all modules change nothing at the ports, for the reasons below, so that draw stays at 25
+of 30 (83.3%), under its bar. The proof in the mutant check could not settle them within its time. Of the two in
+control logic, mutant 103 is equivalent and mutant 91 is not reached by any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 40 44
+
+   * - Mutant
+     - Draw
+     - Location and change
+     - Outcome
+   * - 5
+     - all
+     - ``fde_overlap.sv:526``, ``drain_valid && drain_flush`` stuck at 1 in the ``drain_count`` update
+     - caught by ``test=registers``
+   * - 6
+     - all
+     - ``fde_rx_fifo.sv:81``, ``overflow_rx`` of band B stuck at 0
+     - caught by ``test=registers``
+   * - 8
+     - all
+     - ``fde_blender_delay.sv:24``, ``rst`` stuck at 1 in the clock-gate enable of ``u_blender.u_band_delay.stage[2]``
+     - equivalent, the stage loads more often and nothing reads the extra loads
+   * - 14
+     - all
+     - ``fde_blender_angle.sv:33``, ``rst`` stuck at 0 in ``rst || record_start`` (``block_started``)
+     - equivalent, a record start clears the same registers before any block reaches them
+   * - 15
+     - all
+     - ``fde_sdf_ram_delay.sv:47``, ``read_data[12]`` of the high element inverted in ``u_ifft.group[3].u_bf2i``
+     - equivalent, the bit is the imaginary LSB of the last IFFT stage, which the output stage drops
+   * - 17
+     - all
+     - ``fde_cordic_vector.sv:41``, bit 0 of ``state.z - ANGLE[i]`` stuck at 0 (iteration 3)
+     - equivalent, that difference is always even
+   * - 29
+     - all
+     - ``fde_sdf_input.sv:27``, ``rst`` inverted in the IFFT input gate enable
+     - equivalent, the register is read only with its valid
+   * - 91
+     - control
+     - ``fde_blender.sv:111``, bit 0 of ``drain_count - 5'd1`` stuck at 0
+     - survives, the tag clock closes early only after a gap of more than 15 cycles, which no run produces
+   * - 103
+     - control
+     - ``fde_blender.sv:281``, ``tap_started`` never set, so every ``tap_block`` is 0
+     - equivalent, both pilots of a block always carry the same number
+
+Mutant 8
+--------
+
+Stage 2 of the band delay (lines 18 to 33) is read only by stage 3, which loads at an edge with ``data_valid[2]``
+high. ``data_valid[j]`` is ``slot_valid[j] & slot_bin_valid[j]`` (``fde_blender.sv`` line 98), and both move one
+stage at every edge while a slot is in the pipeline, because the tag clock is open for ``STAGE_TAGS`` cycles after
+any input valid (lines 104 to 118). An edge with ``data_valid[2]`` high therefore follows one with ``data_valid[1]``
+high, at which stage 2 loaded ``data[1]`` in both designs. The extra loads of the mutant come at edges with
+``data_valid[1]`` low and are replaced before stage 3 takes them. This is the same case as mutant 11 of the first
+draw.
+
+Mutant 14
+---------
+
+Without ``rst`` a core reset no longer clears ``block_started``, ``rotation_phase`` and ``rotation_slope``
+(lines 32 to 43). They change only at ``block_start``, which needs the first slot of a block that is not a flush
+block. Such a block exists only in a record, and every record begins with ``record_start`` (``fde_overlap.sv``
+line 101), which still clears all three. Between a core reset and the next start no such block can reach the
+blender, because the reset clears every valid of the engine and the overlap assembly issues data blocks only while
+armed. After the start both designs hold the same values.
+
+Mutant 15
+---------
+
+The head register of the span-128 stage holds ``{im, re}`` with 12 bits each (``fde_sdf_butterfly.sv`` lines 124
+and 125), so bit 12 is the LSB of the imaginary part of the second element of a row. This is the last IFFT stage
+(``fde_ifft.sv``, group 3 feeds stream 11). It has no rotation, so the wrong bit stays in the imaginary part of both
+the sum and the held element (lines 120, 160 and 161), and rounding and saturation work on each part alone
+(lines 187 to 198). The output stage keeps only the real part and never reads ``in_im`` (``fde_output.sv``), as the
+plan specifies, so the change never reaches ``out_sample``.
+
+Mutant 17
+---------
+
+The mutant sits in iteration 3 (angle 1297). The first stage leaves ``z`` at a multiple of 8192 (lines 60 to 78),
+iteration 1 adds or subtracts 4836 and iteration 2 adds or subtracts 2555, so ``z`` is odd whenever iteration 3
+starts, and ``z - 1297`` is even. Its bit 0 is therefore always 0 and the stuck bit changes no value. The register
+stages load from ``stage_next`` only after a reset edge or a valid, so a value taken before the first reset does
+not count.
+
+Mutant 29
+---------
+
+The enable becomes ``in_valid | ~rst``, so outside a reset ``out_re`` and ``out_im`` (lines 31 to 34) load in every
+cycle, and during a reset only with ``in_valid``. ``out_valid`` is unchanged. The first IFFT butterfly takes these
+registers only on its element clock, which runs with its ``in_valid`` (this stage's ``out_valid``) or in reset.
+After a reset ``out_valid`` is high only after an edge with ``in_valid`` high, at which both designs loaded the
+same values. The values that the butterfly takes during reset go into its one-element delay line and leave as the
+first element of the next block, which is not valid because ``started`` is 0 (``fde_sdf_butterfly.sv`` lines 78
+and 84). This is the same case as mutant 100 of the first draw.
+
+Mutant 91
+---------
+
+``drain_count`` is loaded with ``STAGE_TAGS`` (31) at each input valid and counts down to 0 (lines 105 to 112).
+With bit 0 of the decrement stuck at 0 it goes 31, 30, 28 and so on down to 2 and 0, so the tag clock (line 116)
+stays open for 16 cycles after the last input valid instead of 31. Slots further down the pipeline then keep moving
+their valid but not their tags, so only the last slots of a block that is followed by a gap of more than 15 cycles
+at the blender input can be misread. Within a record the blender receives blocks at the pace of the input, 256 slots
+every 266.7 cycles at 720 MS/s, so its gaps are 10 or 11 cycles (fewer in the capacity run). At a stop the first
+flush block follows the last data block without a gap, and the block ahead of the long gap after a record is that
+flush block, whose output is dropped. We logged every gap longer than 14 cycles at the blender input in the runs
+``workload``, ``reset_rx``, ``stop_flush`` and ``framing``, and all of them fall between records.
+
+We have not shown this one equivalent. A record cut by an rx reset or a loss of lock gets its flush blocks only
+when the fault is seen, and if the fault is seen more than 15 cycles after the last block was read, the data block
+ahead of that one reaches the blender after a long gap and its last bins could be misread. Whether the detection
+delay of the fault allows such a timing we have not worked out, and no run places a fault there. It also shows with
+forwarded clocks below about 425 MHz, which the specification does not cover. The control draw passes without it
+(18 of 20).
+
+Mutant 103
+----------
+
+``tap_block`` goes to the tracker as ``pilot_block``, where it is compared with ``arrived_block`` (lines 43, 56 and
+57). The comparison matters only while an arrival flag is set. A flag is set by the first pilot of a block and
+cleared by the second, and each block carries each pilot bin once, because ``PILOT1`` and ``PILOT2`` differ and stay
+fixed while ``busy`` is 1 (fde_slice interface, section Control). Blocks leave the blender whole and in order, and
+a record start or a core reset clears the flags, so whenever a flag is set the next pilot belongs to the same block
+and the real design compares equal numbers. With every number 0 the mutant compares equal as well. ``pair_block``
+goes on as ``estimate_block``, which only assertions read, as for mutant 107 of the first draw.
