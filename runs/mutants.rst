@@ -197,6 +197,10 @@ survivors of the draw over all modules change nothing at the ports, for the reas
 of 30 (83.3%), under its bar. The proof in the mutant check could not settle them within its time. Of the two in
 control logic, mutant 103 is equivalent and mutant 91 is not reached by any run.
 
+As for the first draw, each of these seven was run through all eleven runs of the new bench on the mutant
+check's netlist, with a monitor that prints all output ports whenever one changes. For every mutant and run the
+printout equals that of the unmutated design, line for line, with flops initialized to zero and to ones.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 8 40 44
