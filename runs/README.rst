@@ -119,3 +119,23 @@ estimated. Area is standard-cell area in um2 without the SRAMs.
      - 0
      - 9,000
      - `Whole sign-off from a clean checkout at 0748d32 <release_0748d32.rst>`_
+   * - review-draws
+     - e31e7ac
+     - DRC and mutants, other seeds
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `Review draws <review_draws.rst>`_
+   * - signoff-4d556c4
+     - 4d556c4
+     - whole sign-off
+     - +39.5
+     - 0
+     - +13.2
+     - 32 edges (adjusted)
+     - 0
+     - 9,000
+     - `Whole sign-off at 4d556c4 <signoff_4d556c4.rst>`_

@@ -1,0 +1,33 @@
+Review draws
+============
+
+The sign-off command samples two of its checks: the DRC deck runs on 49 of the die's 242 windows of 10 um, and the
+mutant check draws 30 mutants over all modules and 20 in control logic. ``--seed`` draws others. We ran both again
+with other seeds on the layout and RTL of e31e7ac (``signoff run ... --only drc --seed N --out build/signoff/drc_seedN``
+for N = 1 to 4, and ``--only mutants --seed 1``).
+
+DRC
+---
+
+=========  ========  ===========  ==================
+Draw       Windows   Violations   Stock markers
+=========  ========  ===========  ==================
+default    49        0            28,214
+seed 1     49        0            28,595
+seed 2     49        0            27,432
+seed 3     49        0            29,422
+seed 4     49        0            30,311
+=========  ========  ===========  ==================
+
+``scripts/drc_windows.py`` places each window by its shapes and counts at least 138 distinct windows over the five
+draws, about 57% of the die, all without a violation. The rest of the die has not been checked by the deck.
+
+Mutants
+-------
+
+The seed-1 draw failed at first: 23 of 30 over all modules (76.7%, bar 85%) and 18 of 20 in control logic. Two
+survivors changed what the ports show, and the registers run now catches both (run record "Surviving mutants",
+section "Second draw (seed 1)"). With that bench the draw reaches 25 of 30 (83.3%), still under its bar, and 18 of
+20. The five survivors left over all modules were each shown to change nothing at the ports, so no test from the
+specification can catch them. The default draw, which the sign-off verdict uses, is unchanged at 26 of 30 and 14 of
+20.
