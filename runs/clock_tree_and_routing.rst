@@ -3,7 +3,7 @@ Clock trees and routing at W = 11
 
 The flow from placement to the final database, commit 0c735b2. Figures in this record are the flow's own timing
 (``make timing-final``, the place-and-route tool with the extracted SPEF, one session per mode and corner); sign-off's figures are
-in ``first_signoff.rst`` and the README.
+in the run record "First whole sign-off run" and the README.
 
 Stage by stage (worst slack over all clocks, ps):
 

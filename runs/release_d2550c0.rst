@@ -26,7 +26,7 @@ the check was rerun alone on the same layout at commit 5d70c89::
   PASS  rtl          7 of 7 items passed, 535 s
         note: not a full proof: 908 of 35454 compare points rest on 20000 random cycles
 
-Changes against the first whole run (``first_signoff.rst``): the 15 slew misses, the bare scan inputs and the
+Changes against the first whole run (run record "First whole sign-off run"): the 15 slew misses, the bare scan inputs and the
 shift-mode hold misses are gone (repair now loads both modes and every data port has a kept buffer), and the IR
 drop fell from 4.6% to 1.74% once the SRAM views lost the internal power that was counted on top of the
 specified 1.5 mW.
