@@ -85,3 +85,8 @@ min = 719.5
 [[goal]]
 figure = "bench_capacity_msps"
 min = 748.0
+
+# outline: 2:1 at 52% utilization of the netlist frozen at RTL freeze (212.76 x 106.38 um)
+[[goal]]
+figure = "die_area_um2"
+max = 22640
