@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Slack is the worst at the slow corner (SS) for setup and at the
 fast corner (FF) for hold, in func mode, in ps; before the clock tree the clocks are ideal and the wires
-estimated. Area is standard-cell area in um2 without the SRAMs.
+estimated. Area is the standard-cell area in um2 as the sign-off placement check counts it (``cell_area_um2``):
+logic, flops, clock-tree and repair buffers, without the SRAMs, taps, fill and decaps. A run whose files are gone and
+whose record gave the area another way shows "not kept".
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +39,7 @@ estimated. Area is standard-cell area in um2 without the SRAMs.
      - -6.3
      - n/a
      - n/a
-     - 7,736
+     - not kept
      - `placed_w12.rst <placed_w12.rst>`_
    * - first-signoff
      - a94e15a+
@@ -57,7 +59,7 @@ estimated. Area is standard-cell area in um2 without the SRAMs.
      - +14.1
      - 3 edges
      - 0
-     - 11,854
+     - 8,940 [#routed]_
      - `clock_tree_and_routing.rst <clock_tree_and_routing.rst>`_
    * - release-d2550c0
      - d2550c0
@@ -87,7 +89,7 @@ estimated. Area is standard-cell area in um2 without the SRAMs.
      - -6.7
      - n/a
      - n/a
-     - 8,279
+     - not kept
      - `Fit pipeline <fit_pipeline.rst>`_
    * - signoff-18042cc
      - 18042cc
@@ -139,3 +141,7 @@ estimated. Area is standard-cell area in um2 without the SRAMs.
      - 0
      - 9,000
      - `Whole sign-off at 4d556c4 <signoff_4d556c4.rst>`_
+
+.. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
+   included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
+   the same layout, and its placement check read 8,940 um2.
