@@ -138,8 +138,8 @@ pins. Output and capture-bus delays count from the clock's mean arrival at the s
      - 16
      - in
      - ``scan_clk``
-     - chain inputs, 2 ns input delay in shift. Chains 0 to 11 are on ``core_clk``, 12 on ``rxa_clk``, 13 on
-       ``rxb_clk``, 14 and 15 on ``mem_clk``.
+     - chain inputs, 2 ns input delay in shift. Chains 0 to 11 are on ``core_clk``, 12 and 13 on ``mem_clk``, 14
+       on ``rxa_clk`` and 15 on ``rxb_clk``.
    * - ``scan_out[15:0]``
      - 16
      - out
