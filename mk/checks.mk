@@ -152,3 +152,13 @@ signoff:
 	done; \
 	echo; echo "sign-off summary"; cat $$summary; \
 	exit $$status
+
+# Layout tables of the integration notes, from the routed DEF, the chain record and both clock reports.
+# The clock reports come from make check-clocks CORNER=SS and CORNER=FF, and the script stops if either is
+# missing or older than the layout.
+INTEGRATION_TABLES := doc/integration_tables.rst
+
+.PHONY: integration-tables
+integration-tables: $(CHECK_DEF) build/flow/scan_chains.tsv scripts/integration_tables.py
+	$(PYTHON) scripts/integration_tables.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --chains build/flow/scan_chains.tsv \
+	  --clocks $(CHECKS)/clocks_SS.txt $(CHECKS)/clocks_FF.txt --stamps $(STAMPS) --out $(INTEGRATION_TABLES)
