@@ -2,73 +2,227 @@
 Integrating fde_slice
 =======================
 
-``fde_slice`` is a flat hard block in ASAP7, about 194 by 97 um, placed 128 times on the chip, 32 times per input
-channel. Each copy takes two bands of one channel from the ADC receive block, returns one equalized stream, and
-passes the trigger unit's capture bus on toward acquisition memory. Ports and registers are specified in the
-interface specification. These notes cover what the chip has to provide around the block.
+``fde_slice`` is a flat hard block in ASAP7, placed 128 times on the chip, 32 times per input channel. Each copy takes
+two bands of one channel from the ADC receive block at its north edge, returns one equalized stream at its east edge,
+and passes the trigger unit's capture bus from its west edge to its east edge on toward acquisition memory. The
+register port, the core clock, the resets and scan enter at the south edge. Ports and registers are specified in the
+interface specification, and these notes cover what the chip has to provide around the block.
+
+The tables of pins, supply pins, SRAMs, clock insertion and scan chains are generated from the routed layout, and
+each names the commit whose layout it describes. After a layout is rebuilt we run ``make check-clocks CORNER=SS``,
+``make check-clocks CORNER=FF`` and then ``make integration-tables``, which fails rather than write a table from a
+missing or stale input.
+
+Outline and pins
+================
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+Positions are pin centres in um. Pins on the north and south edges are measured from the west edge, and pins on the
+west and east edges from the south edge. The pitch is the mean spacing across an interface, and the closest spacing is
+smaller where pins alternate between two layers on their own tracks.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+The capture bus leaves the east edge at the same heights, bit for bit, as it enters the west edge, so a neighbour in
+the same row connects to it with straight wires. The west side also carries ``mem_clk`` in the middle of the bus, and
+the east side leaves that place empty. Each forwarded clock sits in the middle of its band's nine lanes.
+
+Keep-outs and layers
+--------------------
+
+Signals route on M1 to M7 inside the block, and M8 and M9 carry only its supply grid. The abstract blocks every metal
+layer over the whole outline, apart from the pins, so the chip routes nothing across the block and reaches it only at
+its pins. The block needs no halo of its own at the chip level, because its rows and supply straps already stop
+short of the die edge on every side (see the outline above and the supply pins below).
+
+The ten SRAMs stand in a row along the north edge, in data-flow order. Inside the block each keeps a 2 um halo free of
+standard cells and of the core grid, which the chip does not see. The chip meets them only in the block's power, which
+rests on their typical-only views and is an estimate (see Power).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin srams
+   :end-before: .. end srams
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 12 44
+   :widths: 18 36 46
 
    * - Clock
      - Source
-     - Side
-     - Notes
+     - Uncertainty and target
    * - ``core_clk``
      - chip PLL, 1.0 GHz
-     - south
-     - 30 ps setup and 8 ps hold uncertainty. Insertion inside the block is at most 350 ps, with the ``out_*``
-       registers within 25 ps of the mean.
-   * - ``rxa_clk``, ``rxb_clk``
-     - forwarded by the ADC receive block with each band, 450 MHz DDR
-     - north
-     - 45 ps setup and 8 ps hold uncertainty. Insertion at most 150 ps. Each lane is matched to its clock inside the
-       block, so the chip must route a band's lanes and clock as a matched group to the pins.
+     - 30 ps setup and 8 ps hold, insertion at most 350 ps
    * - ``mem_clk``
      - memory subsystem PLL, 1.0 GHz
-     - west
-     - Insertion 300 ps +/- 40 ps, which matches the trigger unit and the memory controller, with all 514 bus
-       registers within 25 ps of the mean.
+     - 30 ps and 8 ps, insertion 300 ps +/- 40 ps to match the trigger unit and the memory controller
+   * - ``rxa_clk``, ``rxb_clk``
+     - forwarded by the ADC receive block with each band, 450 MHz, both edges
+     - 45 ps and 8 ps, insertion at most 150 ps
    * - ``scan_clk``
-     - tester, 100 MHz
-     - south
-     - shift mode only, selected by ``scan_mode`` at each clock root
+     - tester, 100 MHz, shift mode only
+     - 50 ps and 8 ps
 
-All four functional clocks are asynchronous to each other, and the block generates none. In functional mode
-``scan_mode`` and ``scan_en`` must be held low.
+All clocks are asynchronous to each other, and the block generates none. Each functional clock passes a mux at its
+root that selects ``scan_clk`` while ``scan_mode`` is high, so ``scan_mode`` and ``scan_en`` must be held low in
+functional mode.
+
+Insertion
+---------
+
+The table gives the delay from each clock pin to its sinks, at SS (0.63 V, 100 C) and at FF. It is the figure that the
+chip balances against. The insertion and skew targets are set at SS, and FF shows how far the trees speed up.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+The chip balances against the mean over a clock's registers (the rows named registers), because the port budgets
+count from that arrival. The port registers themselves (the ``out_*`` and capture-bus rows) were built to within
+25 ps of it. For ``mem_clk`` the trigger unit and the memory controller are balanced this way. The 300 ps target holds
+at SS, and at FF they should be checked against the FF column, since a tree built to 300 ps at SS does not keep
+300 ps at FF. For ``core_clk`` the neighbour that matters is the circuit that takes ``out_*``. The SRAM clock pins are
+listed for the block's own timing only.
+
+The forwarded clocks are not balanced against anything on the chip. What counts for them is the arrival of each lane
+against its clock at the pins, as below.
+
+Port budgets
+============
+
+The block was closed against these budgets, which are the specification's limits. The ``out_*`` and ``cap_*`` budgets
+count from the mean arrival of the clock at the block's registers, and the chip must time its side of those ports
+with that arrival as the clock's edge. In the hand-off SDC each such budget names a reference register at the mean
+(``-reference_pin``). Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF in the block's
+constraints, and a heavier load must be timed again at the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 32 26
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Counted from
+   * - ``rxa_data[*]``, ``rxa_frame``, and the same on ``rxb_``
+     - own forwarded clock, both edges
+     - data valid from 300 ps before to 300 ps after each edge (input delay 300 ps minimum, 811 ps maximum)
+     - the clock edge at the pin
+   * - ``out_sample[*]``, ``out_valid``, ``out_block_start``
+     - ``core_clk``
+     - output delay 450 ps maximum, 0 ps minimum
+     - mean arrival at the block's registers
+   * - ``cap_in_data[*]``, ``cap_in_valid``
+     - ``mem_clk``
+     - input delay 500 ps maximum, 0 ps minimum
+     - mean arrival at the block's registers
+   * - ``cap_out_data[*]``, ``cap_out_valid``
+     - ``mem_clk``
+     - output delay 500 ps maximum, 0 ps minimum
+     - mean arrival at the block's registers
+   * - ``scan_in[*]``, ``scan_out[*]``
+     - ``scan_clk``, shift mode
+     - input and output delay 2 ns maximum, 0 ps minimum
+     - mean arrival at the block's registers
+   * - ``reg_*``
+     - none
+     - four-phase handshake (see Register port)
+     - -
+   * - resets
+     - none
+     - at least 10 ns with the clock running (see Resets)
+     - -
+
+For example, the acquisition memory has 500 ps from the ``cap_out_*`` pins to its first register, that register's
+setup included, with its ``mem_clk`` arriving when the block's registers do on average. The minimum of 0 ps gives it
+nothing on the hold side, so it meets that register's hold with its own wire and buffers.
+
+Receive lanes
+-------------
+
+The lanes are center-aligned DDR with a UI of 1,111 ps, so an ideal eye is open 555 ps either side of each clock edge.
+The specification asks for data valid 300 ps either side at the pins. That leaves 255 ps either side for everything
+outside the block: the ADC receive block's launch, its jitter and the difference in route delay between a lane and its
+clock. The chip must route each band's nine lanes and its clock as a matched group, on the same layers, with the same
+length and the same number of vias, so that the group's skew at the pins stays within what the ADC leaves of those
+255 ps.
+
+Inside the block the window is spent as below. The capture flops' setup and hold are the kit's tables at a slow input
+slew, so those rows are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - From the window at the pins
+     - Setup side (ps)
+     - Hold side (ps)
+   * - data valid either side of the edge
+     - 300
+     - 300
+   * - clock uncertainty
+     - 45
+     - 8
+   * - capture flop setup or hold at SS
+     - about 40
+     - about 40
+   * - each lane's data-to-clock offset inside the block (budget)
+     - 50
+     - 50
+   * - left for the corners
+     - about 165
+     - about 200
+
+The lane offsets are built to the +/- 50 ps budget at SS and FF, with a spread under 40 ps across a band's lanes, and
+the per-lane report measures them. The chip must not count on what is left inside the block, which covers the corners
+and the estimates. Both bands' skew at the pins must also stay under one forwarded-clock period (2.2 ns), and the ADC
+must launch both bands' frames together, because the slice pairs the bands' frames by the time they complete.
 
 Resets
 ======
 
-Each domain has its own asynchronous active-low reset, synchronized inside the block. Each must be held at least 10 ns
-with its clock running. That covers four cycles of the slowest clock a reset crosses into, and if the forwarded clocks
-ever run below 400 MHz, a reset must last four of their cycles instead. Every reset can be applied alone, in any order
-and at any time, and the block recovers. At power-up we suggest asserting all four with the clocks running and
-releasing them together. A record is started only after all four are released.
+Each domain has its own asynchronous active-low reset, synchronized inside the block. A reset must be held at least 10
+ns with its clock running. That covers four cycles of the slowest clock a reset crosses into, and if the forwarded
+clocks ever run below 400 MHz, a reset must last four of their cycles instead. Every reset can be applied alone, in
+any order and at any time, and the block recovers. At power-up we suggest asserting all four with the clocks running
+and releasing them together. A record is started only after all four are released.
+
+Counting the domain clock's rising edges after a reset pin changes, with edge 1 the first, the logic is reset from
+edge 3 after assertion, and edge 3 after release is the first that can accept a transfer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 72
+   :widths: 16 42 42
 
    * - Reset
-     - Side
-     - Effect
+     - From edge 3 after assertion
+     - After release
    * - ``core_rst_n``
-     - south
-     - resets the engine and register port, ends a record without a flush, keeps the SRAM contents
+     - ``out_valid``, ``out_block_start`` and ``reg_ack`` are low, a record ends without a flush, any register access
+       is aborted, both receive FIFOs flush, and the SRAM contents are kept
+     - ``reg_req`` must be low through edge 2, and a request rising after it is executed. ``out_valid`` stays low
+       until a new record produces output.
    * - ``rxa_rst_n``, ``rxb_rst_n``
-     - north
-     - resets the band's receiver and flushes its FIFO, and ends an armed record with ``record_error``
+     - the band's lanes are dropped and its FIFO flushes on both sides, and an armed record ends with
+       ``record_error``
+     - the FIFO accepts words at most 4 ``core_clk`` cycles plus 4 rx cycles after release, and the band is used again
+       only after a new start and four good frames
    * - ``mem_rst_n``
-     - west
-     - clears the capture bus valids, nothing else
+     - ``cap_out_valid`` is low and ``cap_in_valid`` is ignored, and the other domains carry on
+     - a word presented at edge 1 or 2 is dropped, and a word presented at edge 3 is accepted and drives
+       ``cap_out_*`` after edge 4
 
-The outputs go quiet from the third clock edge after assertion, and the first transfer is accepted at the third edge
-after release. The interface specification gives the details.
+The capture bus is not affected by a core or rx reset. The forwarded clocks must keep running while their band's reset
+is asserted, and after a core reset until the FIFOs have left their flush, because a band whose clock stops stays in
+flush.
 
 Register port
 =============
@@ -83,84 +237,74 @@ The master must not have an access in flight when ``core_rst_n`` is asserted. It
 the reset until after the second ``core_clk`` edge that follows the release. A request held high across the reset is
 never executed and never acknowledged.
 
-Pins
+Scan
 ====
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 55 33
+Every flop is on one of 16 chains, each inside one clock domain. The tester shifts with ``scan_mode`` and ``scan_en``
+high and ``scan_clk`` at 100 MHz, and the longest chain sets the number of shift cycles per load. The forwarded-clock
+chains start with their falling-edge capture flops, so each shift moves every bit by one place and no lockup latch is
+needed. The chain record written by the stitch gives each chain's flops in order, and the table traces each
+chain's ends to its pins in the routed layout.
 
-   * - Side
-     - Pins
-     - Layers
-   * - north
-     - ``rxa_*`` and ``rxb_*`` at the west end, band A west of band B, each forwarded clock in the middle of its nine
-       lanes, and both rx resets
-     - M5
-   * - west
-     - ``cap_in_data[255:0]`` and ``cap_in_valid`` in the capture-bus band along the south, ``mem_clk`` and
-       ``mem_rst_n`` beside them
-     - M4, M6
-   * - east
-     - ``cap_out_data[255:0]`` and ``cap_out_valid`` in the band, ``out_sample``, ``out_valid`` and
-       ``out_block_start`` above it
-     - M4, M6
-   * - south
-     - register port in the middle, ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - M5
-
-The capture bus enters and leaves in a 15 um band along the south edge. Signals route on M1 to M7 inside the block. M8
-and M9 carry only the power grid.
+.. include:: integration_tables.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
 
 Power
 =====
 
-The block has one supply and one ground, ``VDD`` and ``VSS``, with pins on its M9 straps. Power analysis assumes
-1.5 mW per SRAM at 1 GHz, 15 mW for the ten. The logic's power comes from the workload run's activity and is to be
-measured. The block holds its static IR drop within 3% of the supply per rail at SS, 18.9 mV at 0.63 V, measured from
-its own M9 pins. The chip's grid drop up to those pins adds to it, so the chip's budget must share out the total
-between the levels and not count the block's 3% as the whole.
+The block has one supply and one ground, ``VDD`` and ``VSS``, whose pins are its M9 straps. The straps run north to
+south in pairs, over M8 straps that run east to west at the same pitch.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+The specification holds static IR drop within 3% per rail at SS, 18.9 mV at 0.63 V. In a hierarchy the levels share
+that limit, because their drops add. The block's own drop, from its M9 pins to its cells and SRAMs, was at most 1.74%
+(11.0 mV) on either rail at the last sign-off (run record "Whole sign-off at 4d556c4", on the layout of e31e7ac). That
+leaves the chip 1.26% (7.9 mV) per rail from its supply to the block's pins, at the same activity and corner. The
+block drew 31.1 mW at SS on the workload in that run, about 49 mA at 0.63 V, of which the ten SRAMs were 16.3 mW. The
+SRAM figures rest on their Liberty views and the specified 1.5 mW each, so the block's power and drop are estimates.
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the signed-off database into ``build/handoff/``.
+``make handoff`` builds every view from the routed database into ``build/handoff/``, and each view can also be built
+alone by its path.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 44 28
 
    * - File
      - Content
+     - Command
    * - ``fde_slice.gds``
      - layout, merged with the standard cells and the SRAM macros
+     - ``make build/handoff/fde_slice.gds``
    * - ``fde_slice.lef``
-     - abstract: outline, pins, obstructions on M1 to M7, power pins on M9
+     - abstract: outline, pins, obstructions on every metal layer, supply pins on M9
+     - ``make build/handoff/fde_slice.lef``
    * - ``fde_slice_ss.lib``, ``fde_slice_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, each written in a session with only that corner
+     - timing models of functional mode at SS (0.63 V, 100 C) and FF, each from a session with only that corner
+     - ``make build/handoff/fde_slice_ss.lib``, and the same for ``_ff``
+   * - ``fde_slice_shift_ss.lib``, ``fde_slice_shift_ff.lib``
+     - timing models of shift mode at SS and FF
+     - ``make build/handoff/fde_slice_shift_ss.lib``, and the same for ``_ff``
    * - ``fde_slice.v``
-     - routed netlist, with the SRAMs as macro instances
+     - routed netlist with the SRAMs as macro instances, without fill, tap and decap cells
+     - ``make build/handoff/fde_slice.v``
    * - ``fde_slice.spef``
-     - extracted parasitics of the routed block
+     - extracted parasitics of the routed block, one set for every corner
+     - ``make build/handoff/fde_slice.spef``
    * - ``fde_slice_func.sdc``, ``fde_slice_shift.sdc``
-     - the block's constraints in each mode
+     - the block's constraints in each mode, with the port budgets' reference registers named
+     - ``make build/handoff/fde_slice_func.sdc``, and the same for ``_shift``
    * - ``fde_slice_lanes.txt``
      - per-lane data-to-clock arrival at the capture flops, at SS and FF
+     - ``make build/handoff/fde_slice_lanes.txt``
 
-The Liberty views model the block from its ports and leave out paths inside it. For flat timing, the chip reads the
-netlist and the SPEF instead.
-
-What the chip must guarantee
-============================
-
-* The forwarded clocks keep running while ``rxa_rst_n`` or ``rxb_rst_n`` is asserted, and after a core reset until the
-  FIFOs have left their flush. A band whose clock stops stays in flush, and no data is lost elsewhere.
-* ``reg_req`` is low before, during and just after ``core_rst_n``, as described above.
-* Both bands' skew at the pins stays under one forwarded-clock period (2.2 ns), and the ADC launches both bands'
-  frames together, so the slice can pair the frames.
-* Each reset lasts at least 10 ns with its clock running.
-* The lanes meet their window at the pins, valid from 300 ps before to 300 ps after each forwarded-clock edge.
-* The trigger unit and the acquisition memory time the capture bus against a ``mem_clk`` insertion of 300 ps, with
-  500 ps of input and output delay outside the block.
-* The circuit that takes ``out_*`` allows 450 ps of output delay on ``core_clk``.
+The Liberty views model the block from its ports and leave out the paths inside it. For flat timing, the chip reads
+the netlist and the SPEF instead. At each release the per-lane report is committed as ``runs/lanes_<commit>.txt``,
+named by the commit of the layout it measures.
