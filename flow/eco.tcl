@@ -1,6 +1,30 @@
-# Hold ECO on the routed design, ahead of the fill cells: delay buffers before each pin that misses
-# the margin in either mode at either corner, read from the extracted timing of the routed design
+# Lane Vt swaps and hold ECO on the routed design, ahead of the fill cells
 
+# lane swaps
+# The hold timing in ECO_DIR was taken with these swaps in place, so they come first.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set channel [open $::env(ECO_DIR)/lane_swaps.txt]
+set swapped 0
+while {[gets $channel line] >= 0} {
+  lassign $line name master
+  set inst [$block findInst $name]
+  set target [$db findMaster $master]
+  if {$inst eq "NULL" || $target eq "NULL"} {
+    error "lane swap $name to $master: no such instance or master"
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $target
+  $inst setDoNotTouch $kept
+  incr swapped
+}
+close $channel
+utl::info FLW 978 "eco: $swapped lane cells swapped"
+
+# hold misses
+# Delay buffers go before each pin that misses the margin in either mode at either corner, as read from
+# the extracted timing of the routed design.
 set margin $::env(ECO_HOLD_MARGIN)
 set misses {}
 foreach file [glob -nocomplain $::env(ECO_DIR)/*.hold.ends] {
@@ -19,7 +43,6 @@ if {![dict size $misses]} {
   return
 }
 
-set block [ord::get_db_block]
 global_route -start_incremental
 
 # Only the new buffers may move, so the rest of the routing stands.
