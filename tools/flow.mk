@@ -136,17 +136,36 @@ define timing_runs
 	done
 endef
 
-# hold ECO on the routed design, then the fill cells
-# The routed design is extracted and timed first; the fill step's hook then buffers every pin that
-# misses the hold margin (ECO_HOLD_MARGIN in flow/config.mk) and routes the touched nets again.
+# lane Vt swaps and hold ECO on the routed design, then the fill cells
+# The routed design is extracted, and its receive lanes are measured with one corner a session, along
+# with every Vt choice of each band's capture branch and lane buffers. The swaps chosen from those go
+# into a copy of the design, which both modes are timed on at SS and FF. The fill step's hook then makes
+# the same swaps, buffers every pin that misses the hold margin (ECO_HOLD_MARGIN in flow/config.mk) and
+# routes the touched nets again.
 ECO_DIR := $(FLOW_BUILD)/eco
+ECO_LANE_SCRIPTS := flow/lanes.tcl flow/lane_measure.tcl flow/lane_choose.tcl
 eco: $(FLOW_RESULTS)/5_route.odb
+
+# Lanes of one layout at SS and FF, one session each; $(1) database, $(2) SPEF, $(3) name of the report
+# in ECO_DIR, $(4) non-empty for the Vt trials.
+define lane_runs
+	for corner in SS FF; do \
+	  libs="$(TIMING_LIBS_slow)"; if [ $$corner = FF ]; then libs="$(TIMING_LIBS_fast)"; fi; \
+	  LANE_DB=$(1) LANE_SPEF=$(2) LANE_SDC=constraints/func.sdc LANE_LIBS="$$libs" LANE_CORNER=$$corner \
+	  LANE_REPORT=$(ECO_DIR)/$(3).$$corner.txt $(if $(4),LANE_TRIALS=$(ECO_DIR)/lane_trials.$$corner.txt) \
+	  $(FLOW_PIN) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/lane_measure.tcl > $(ECO_DIR)/$(3).$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/$(3).$$corner.log; exit 1; }; \
+	done
+	{ echo "Receive lanes, data minus clock at the capture flops in ps, written by flow/lane_measure.tcl"; \
+	  echo "at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; echo; \
+	  cat $(ECO_DIR)/$(3).SS.txt; echo; cat $(ECO_DIR)/$(3).FF.txt; } > $(ECO_DIR)/$(3).txt
+endef
 
 $(STAMPS)/eco: $(FLOW_RESULTS)/5_2_route.odb FORCE
 	+@$(STAMP) $@ --target $(FLOW_RESULTS)/5_route.odb --text "$(LAYOUT_SETTINGS)" \
 	  $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/eco.tcl flow/extract.tcl flow/timing_report.tcl \
-	  constraints/func.sdc constraints/shift.sdc flow/config.mk $(ASAP7_DIR)/rcx_patterns.rules $(ASAP7_DIR)/setRC.tcl \
-	  $(TIMING_LIBS_slow) $(TIMING_LIBS_fast)
+	  $(ECO_LANE_SCRIPTS) constraints/func.sdc constraints/shift.sdc flow/config.mk $(ASAP7_DIR)/rcx_patterns.rules \
+	  $(ASAP7_DIR)/setRC.tcl $(TIMING_LIBS_slow) $(TIMING_LIBS_fast)
 
 $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/eco
 	rm -rf $(ECO_DIR)
@@ -154,7 +173,13 @@ $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/eco
 	EXTRACT_DB=$(FLOW_RESULTS)/5_2_route.odb EXTRACT_RULES=$(ASAP7_DIR)/rcx_patterns.rules EXTRACT_SPEF=$(ECO_DIR)/routed.spef \
 	  $(FLOW_PIN) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/extract.tcl > $(ECO_DIR)/extract.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/extract.log; exit 1; }
-	$(call timing_runs,$(FLOW_RESULTS)/5_2_route.odb,$(ECO_DIR)/routed.spef,$(ECO_DIR))
+	$(call lane_runs,$(FLOW_RESULTS)/5_2_route.odb,$(ECO_DIR)/routed.spef,lanes_before,trials)
+	LANE_DB=$(FLOW_RESULTS)/5_2_route.odb LANE_TRIALS="$(ECO_DIR)/lane_trials.SS.txt $(ECO_DIR)/lane_trials.FF.txt" \
+	  LANE_SWAPS=$(ECO_DIR)/lane_swaps.txt LANE_OUT_DB=$(ECO_DIR)/lanes.odb \
+	  $(FLOW_PIN) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/lane_choose.tcl > $(ECO_DIR)/lane_choose.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/lane_choose.log; exit 1; }
+	grep -h "FLW-097[56]" $(ECO_DIR)/lanes_before.*.log $(ECO_DIR)/lane_choose.log
+	$(call timing_runs,$(ECO_DIR)/lanes.odb,$(ECO_DIR)/routed.spef,$(ECO_DIR))
 	cat $(ECO_DIR)/*.summary
 	/usr/bin/time -f "eco and fill: %e s, %M kB" $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -h "FLW-097" $(FLOW_LOGS)/5_3_fillcell.log
@@ -167,10 +192,14 @@ final: $(FLOW_FINAL)/fde_slice.def
 
 $(STAMPS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
 	+@$(STAMP) $@ --target $(FLOW_FINAL)/fde_slice.def --text "$(LAYOUT_SETTINGS)" \
-	  $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FINAL_SCRIPTS) flow/config.mk
+	  $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FINAL_SCRIPTS) flow/config.mk $(ECO_LANE_SCRIPTS) \
+	  constraints/func.sdc $(TIMING_LIBS_slow) $(TIMING_LIBS_fast)
 
+# The lanes of the final database, on its own parasitics, close the ECO's record in ECO_DIR.
 $(FLOW_FINAL)/fde_slice.def: $(STAMPS)/final
 	/usr/bin/time -f "final: %e s, %M kB" $(ORFS) do-final do-gds
+	$(call lane_runs,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,lanes_after,)
+	grep -h "FLW-0975" $(ECO_DIR)/lanes_after.*.log
 	mkdir -p $(@D)
 	cp $(FLOW_RESULTS)/6_final.gds $(@D)/fde_slice.gds
 	cp $(FLOW_RESULTS)/6_final.def $@
