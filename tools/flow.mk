@@ -146,19 +146,19 @@ ECO_DIR := $(FLOW_BUILD)/eco
 ECO_LANE_SCRIPTS := flow/lanes.tcl flow/lane_measure.tcl flow/lane_choose.tcl
 eco: $(FLOW_RESULTS)/5_route.odb
 
-# Lanes of one layout at SS and FF, one session each; $(1) database, $(2) SPEF, $(3) name of the report
-# in ECO_DIR, $(4) non-empty for the Vt trials.
+# Lanes of one layout at SS and FF, one session each; $(1) database, $(2) SPEF, $(3) the report's path
+# without .txt, $(4) non-empty for the Vt trials.
 define lane_runs
 	for corner in SS FF; do \
 	  libs="$(TIMING_LIBS_slow)"; if [ $$corner = FF ]; then libs="$(TIMING_LIBS_fast)"; fi; \
 	  LANE_DB=$(1) LANE_SPEF=$(2) LANE_SDC=constraints/func.sdc LANE_LIBS="$$libs" LANE_CORNER=$$corner \
-	  LANE_REPORT=$(ECO_DIR)/$(3).$$corner.txt $(if $(4),LANE_TRIALS=$(ECO_DIR)/lane_trials.$$corner.txt) \
-	  $(FLOW_PIN) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/lane_measure.tcl > $(ECO_DIR)/$(3).$$corner.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/$(3).$$corner.log; exit 1; }; \
+	  LANE_REPORT=$(3).$$corner.txt $(if $(4),LANE_TRIALS=$(ECO_DIR)/lane_trials.$$corner.txt) \
+	  $(FLOW_PIN) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/lane_measure.tcl > $(3).$$corner.log 2>&1 \
+	    || { tail -20 $(3).$$corner.log; exit 1; }; \
 	done
 	{ echo "Receive lanes, data minus clock at the capture flops in ps, written by flow/lane_measure.tcl"; \
 	  echo "at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; echo; \
-	  cat $(ECO_DIR)/$(3).SS.txt; echo; cat $(ECO_DIR)/$(3).FF.txt; } > $(ECO_DIR)/$(3).txt
+	  cat $(3).SS.txt; echo; cat $(3).FF.txt; } > $(3).txt
 endef
 
 $(STAMPS)/eco: $(FLOW_RESULTS)/5_2_route.odb FORCE
@@ -173,7 +173,7 @@ $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/eco
 	EXTRACT_DB=$(FLOW_RESULTS)/5_2_route.odb EXTRACT_RULES=$(ASAP7_DIR)/rcx_patterns.rules EXTRACT_SPEF=$(ECO_DIR)/routed.spef \
 	  $(FLOW_PIN) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/extract.tcl > $(ECO_DIR)/extract.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/extract.log; exit 1; }
-	$(call lane_runs,$(FLOW_RESULTS)/5_2_route.odb,$(ECO_DIR)/routed.spef,lanes_before,trials)
+	$(call lane_runs,$(FLOW_RESULTS)/5_2_route.odb,$(ECO_DIR)/routed.spef,$(ECO_DIR)/lanes_before,trials)
 	LANE_DB=$(FLOW_RESULTS)/5_2_route.odb LANE_TRIALS="$(ECO_DIR)/lane_trials.SS.txt $(ECO_DIR)/lane_trials.FF.txt" \
 	  LANE_SWAPS=$(ECO_DIR)/lane_swaps.txt LANE_OUT_DB=$(ECO_DIR)/lanes.odb \
 	  $(FLOW_PIN) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/lane_choose.tcl > $(ECO_DIR)/lane_choose.log 2>&1 \
@@ -195,12 +195,12 @@ $(STAMPS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
 	  $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FINAL_SCRIPTS) flow/config.mk $(ECO_LANE_SCRIPTS) \
 	  constraints/func.sdc $(TIMING_LIBS_slow) $(TIMING_LIBS_fast)
 
-# The lanes of the final database, on its own parasitics, close the ECO's record in ECO_DIR.
+# The lanes of the final database on its own parasitics, to set beside those of the routed design in ECO_DIR
 $(FLOW_FINAL)/fde_slice.def: $(STAMPS)/final
 	/usr/bin/time -f "final: %e s, %M kB" $(ORFS) do-final do-gds
-	$(call lane_runs,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,lanes_after,)
-	grep -h "FLW-0975" $(ECO_DIR)/lanes_after.*.log
 	mkdir -p $(@D)
+	$(call lane_runs,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,$(@D)/lanes_after,)
+	grep -h "FLW-0975" $(@D)/lanes_after.*.log
 	cp $(FLOW_RESULTS)/6_final.gds $(@D)/fde_slice.gds
 	cp $(FLOW_RESULTS)/6_final.def $@
 
