@@ -746,10 +746,33 @@ to 300 ps after each clock edge at the pins. Setup uncertainty takes 45 ps and t
 40 ps at SS, which leaves about 215 ps on the setup side. Hold uncertainty takes 8 ps and the falling-edge flop's hold
 up to about 40 ps, which leaves about 250 ps on the hold side. The specification holds each lane's data-to-clock
 arrival difference at its capture flops to +/- 50 ps at SS and at FF, with a spread under 40 ps across a band's lanes,
-so at least 165 ps remains on either side for what the corners move. After the tree is built, a flow step adds matched
-delay between each lane's pin and its capture flops to meet that, and a per-lane report at SS and FF records it. The
-Liberty figures for the flops are from the kit's tables at a slow input slew and are estimates until the layout is
-timed.
+so at least 165 ps remains on either side for what the corners move. The Liberty figures for the flops are from the
+kit's tables at a slow input slew and are estimates until the layout is timed. A per-lane report at SS and FF records
+the result.
+
+Lanes are matched twice. After the tree is built, delay buffers (BUFx2, SLVT) go between each lane's port buffer and
+its capture flops, a round at a time for all nine lanes of a band, until data and clock reach the flops together at SS
+and FF on placement estimates. Routing then moves a band by several ps, so the ECO step matches again on the routed
+design with its extracted parasitics, timing one corner per session.
+
+The ECO changes Vt only. The band's capture branch buffer (BUFx6f, which clocks all 18 capture flops) and the first n
+delay buffers of every lane can go from SLVT to LVT or RVT, and each choice is timed at SS and FF before one is made.
+A swap keeps the cell's footprint and pins, so no wire moves, the extracted parasitics still hold and the timed effect
+is the real one. A slower branch buffer delays the band's clock and lowers data minus clock, and slower lane buffers
+raise it. Every lane of a band takes the same swap, so the spread stays as routed (about 2 ps). The hold ECO is then
+timed on the design with the swaps.
+
+The falling-edge flops get their clock through the branch inverter, about 13 ps after the rising-edge flops at SS and
+5 ps after at FF, so a band's rise and fall centres cannot both sit at 0. We aim the band centre, the mean of its 18
+flops' centres, at 0 and take the choice whose band centre is nearest 0 at the worse of SS and FF. Within 0.5 ps of
+the best, fewer swapped cells win. For example, the routed rxa band of commit e31e7ac sat at +8.5 ps at SS and -0.9 ps
+at FF. An LVT branch buffer delays its capture clocks by 5.0 ps at SS and 2.0 ps at FF, which puts the band at +3.5
+and -2.9 ps.
+
+A slower Vt only adds delay, and it adds 2.5 to 3.3 times as much at SS as at FF. A band whose data lead the clock by
+more at FF than at SS therefore gets only part of the way: rxb went from -1.9 and -5.8 ps to +1.4 and -4.7 ps. The
+clock side reaches at most 13 ps at SS (an RVT branch buffer). A band that is off by more, or whose offset differs
+between the corners by much more than the 4 to 10 ps seen so far, needs its delay buffers changed at the tree step.
 
 Scan
 ====

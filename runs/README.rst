@@ -141,6 +141,16 @@ whose record gave the area another way shows "not kept".
      - 0
      - 9,000
      - `Whole sign-off at 4d556c4 <signoff_4d556c4.rst>`_
+   * - lane-eco
+     - 5fdc63a
+     - final, flow timing, lanes and clocks
+     - +33.6
+     - 0
+     - +13.5
+     - routing kept
+     - 0
+     - 9,000
+     - `Receive lanes on the routed database <lane_eco.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
