@@ -57,10 +57,23 @@ foreach inst [$block getInsts] {
 # One BUFx2 adds about 8 ps at FF, the least of any corner.
 set step 8.0
 set added {}
+set dbu [$block getDbUnitsPerMicron]
 dict for {name slack} $misses {
   set pin [sta::find_pin $name]
+
+  # The capture-bus regions at the west and east edges are full, and a buffer outside their group may
+  # not stay inside them, so the buffers of a register there start 1 um beyond the region's inner side.
+  set location {}
+  set load [sta::sta_to_db_inst [$pin instance]]
+  if {[$load getGroup] ne "NULL"} {
+    set box [lindex [[[$load getGroup] getRegion] getBoundaries] 0]
+    set x [expr {[$box xMin] <= [[$block getCoreArea] xMin] ? [$box xMax] + $dbu : [$box xMin] - $dbu}]
+    set y [lindex [$load getLocation] 1]
+    set location [list -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  }
   for {set count [expr {int(ceil(($margin - $slack) / $step))}]} {$count > 0} {incr count -1} {
-    lappend added [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_eco -net_name hold_eco]
+    lappend added [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin {*}$location -buffer_name hold_eco \
+      -net_name hold_eco]
   }
   utl::info FLW 971 [format "eco: %s at %+.1f ps" $name $slack]
 }
