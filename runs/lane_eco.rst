@@ -140,6 +140,12 @@ Other checks
   out the same, and ``5_route.odb`` was byte for byte the same, so the final step did not run again.
 - The choice fails on an incomplete trial file and on trials from one corner only (both tried), and the fill step's
   hook fails without the swap list.
+- Swaps and hold buffers together: the hold margin of 10 ps finds no pin on this layout, so the fill step was run
+  once more by hand into a scratch folder with a margin of 14 ps. It found five pins, and detailed placement failed
+  on the two buffers whose loads are capture-bus registers, also with no swap made. Those regions are full and a
+  buffer outside their group may not stay inside them. Since 7abaeac such buffers start 1 um beyond the region's
+  inner side, and the same trial then made the ten swaps, placed the five buffers and routed their ten nets with no
+  router violations. With the real margin, 7abaeac gives the same ``5_route.odb`` as 5fdc63a.
 
 Not checked
 -----------
@@ -151,5 +157,4 @@ Not checked
   falling-edge flops' clock 5.8 ps later at SS (3.4 ps at FF) and the rising-edge flops' 1.5 ps earlier, so it
   reads a rise-to-fall gap of 13 to 14 ps where the flow reads 7. The data arrivals agree. The choice is made on the
   flow's timer, and the band centres that decide it agree within 1.3 ps with the lane report.
-- The hold ECO had nothing to buffer, so swaps and hold buffers together in one run have not been seen.
 - The remaining rxb offset at FF (-4.7 ps) was left, as said above.
