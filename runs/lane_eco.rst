@@ -52,8 +52,8 @@ and the choice::
 
 A swap to a slower Vt adds 2.5 to 3.3 times as much delay at SS as at FF. That suits rxa, which was late at SS only.
 rxb leads the clock at both corners but by more at FF, so every swap that lifts FF lifts SS further, and the best
-choice leaves it at -4.7 ps at FF. A whole SLVT buffer per lane would do better there, at the cost of routing 18 nets
-again, and was not tried.
+choice leaves it at -4.7 ps at FF. Adding or removing whole delay buffers, which means routing 18 nets again, was
+not tried.
 
 The swaps are written to a copy of the routed design, which both modes are timed on at SS and FF. The fill step's
 hook then makes the same swaps on the routed design and buffers the hold misses, so the hold ECO sees the lanes as
