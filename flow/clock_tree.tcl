@@ -1,5 +1,6 @@
 # After the tree: SRAM clocks on the register tree, the mem_clk root delay, lane matching, a check of
-# the registers on port paths against their clock's mean, then timing repair in both modes
+# the registers on port paths against their clock's mean, scan chains in tree order, then timing repair
+# in both modes
 
 source $::env(FLOW_DIR)/lanes.tcl
 set block [ord::get_db_block]
@@ -152,6 +153,10 @@ foreach clock {core_clk mem_clk rxa_clk rxb_clk} {
     }
   }
 }
+
+# scan chains in clock-tree order
+source $::env(FLOW_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
 
 # timing repair on the tree's own latencies, in both modes
 repair_timing_helper

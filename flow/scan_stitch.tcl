@@ -120,7 +120,8 @@ dict for {clock count} $chain_plan {
 }
 
 # stitch: scan_in[i] through a buffer to the head, QN to SI along the chain, the tail through a buffer to scan_out[i]
-set record [open $::env(FLOW_BUILD)/scan_chains.tsv w]
+# The clock-tree step orders each chain again and writes the final record, scan_chains.tsv.
+set record [open $::env(FLOW_BUILD)/scan_chains.placed.tsv w]
 puts $record "chain\tposition\tclock\tedge\tinstance"
 set index 0
 foreach item $chains {

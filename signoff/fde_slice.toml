@@ -45,7 +45,7 @@ lib = "build/views/fakeram7_64x28.lib"
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, the chains stitched after global placement and ordered again after the clock tree"
 
 # resets: each pin has its own two-flop synchronizer in every domain that it reaches
 [[crossing]]
