@@ -89,7 +89,8 @@ $(FLOW_PLACED_DEF): $(STAMPS)/place
 # typical corner under 60 ps.
 CTS_OPTIONS := -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL \
   -max_skew 30 -max_sink_slew 70
-CTS_SCRIPTS := flow/lanes.tcl flow/clock_prep.tcl flow/clock_tree.tcl flow/lane_balance.tcl flow/modes.tcl
+CTS_SCRIPTS := flow/lanes.tcl flow/clock_prep.tcl flow/clock_tree.tcl flow/lane_balance.tcl flow/scan_reorder.tcl \
+  flow/modes.tcl
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
@@ -195,14 +196,16 @@ $(STAMPS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
 	  $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FINAL_SCRIPTS) flow/config.mk $(ECO_LANE_SCRIPTS) \
 	  constraints/func.sdc $(TIMING_LIBS_slow) $(TIMING_LIBS_fast)
 
-# The lanes of the final database on its own parasitics, to set beside those of the routed design in ECO_DIR
-$(FLOW_FINAL)/fde_slice.def: $(STAMPS)/final
+# The lanes of the final database on its own parasitics, to set beside those of the routed design in ECO_DIR.
+# The final netlist holds the scan order of the clock-tree step, which the shift simulation needs.
+$(FLOW_FINAL)/fde_slice.def $(FLOW_FINAL)/fde_slice.v &: $(STAMPS)/final
 	/usr/bin/time -f "final: %e s, %M kB" $(ORFS) do-final do-gds
 	mkdir -p $(@D)
 	$(call lane_runs,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,$(@D)/lanes_after,)
 	grep -h "FLW-0975" $(@D)/lanes_after.*.log
 	cp $(FLOW_RESULTS)/6_final.gds $(@D)/fde_slice.gds
-	cp $(FLOW_RESULTS)/6_final.def $@
+	cp $(FLOW_RESULTS)/6_final.v $(@D)/fde_slice.v
+	cp $(FLOW_RESULTS)/6_final.def $(@D)/fde_slice.def
 
 # setup and hold at placement, each mode and corner in a session of its own
 TIMING_LIBS_slow := $(call asap7_libs,SS) $(SYNTH_MACRO_LIBS)

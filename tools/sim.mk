@@ -13,6 +13,8 @@ SIM_BUILD ?= build/sim
 SIM_CHECKS ?= build/checks
 SIM_SYNTH_NETLIST ?= build/flow/synth/fde_slice.v
 SIM_PLACED_NETLIST ?= build/flow/fde_slice.placed.v
+# The clock-tree step orders the chains anew, so the shift runs on the final netlist and that step's record.
+SIM_SCAN_NETLIST ?= build/flow/final/fde_slice.v
 SIM_SCAN_CHAINS ?= build/flow/scan_chains.tsv
 
 # The kit has models of its RVT cells only, so the LVT and SLVT cells get wrappers written at run time.
@@ -34,11 +36,11 @@ $(SIM_FLAVOURS): $(STAMPS)/cell-flavours
 	$(PYTHON) scripts/cell_flavours.py $(SIM_RVT_MODELS) -o $@
 
 # every chain shifted once through with scan_mode and scan_en high
-scan-shift: $(SIM_FLAVOURS) $(SIM_PLACED_NETLIST) $(SIM_SCAN_CHAINS) tests/netlist/scan_shift_tb.sv
+scan-shift: $(SIM_FLAVOURS) $(SIM_SCAN_NETLIST) $(SIM_SCAN_CHAINS) tests/netlist/scan_shift_tb.sv
 	mkdir -p $(SIM_BUILD)/scan $(SIM_CHECKS)
 	rm -f $(SIM_CHECKS)/scan_shift.txt
-	$(PYTHON) scripts/scan_chains.py $(SIM_SCAN_CHAINS) -o $(SIM_BUILD)/scan/chains.txt
-	$(SIM_NETLIST_RUN) $(SIM_PLACED_NETLIST) tests/netlist/scan_shift_tb.sv --top scan_shift_tb \
+	$(PYTHON) scripts/scan_chains.py $(SIM_SCAN_CHAINS) --netlist $(SIM_SCAN_NETLIST) -o $(SIM_BUILD)/scan/chains.txt
+	$(SIM_NETLIST_RUN) $(SIM_SCAN_NETLIST) tests/netlist/scan_shift_tb.sv --top scan_shift_tb \
 	  +chains=$(SIM_BUILD)/scan/chains.txt +report=$(SIM_CHECKS)/scan_shift.txt > $(SIM_BUILD)/scan/run.log 2>&1 \
 	  || { tail -20 $(SIM_BUILD)/scan/run.log; cat $(SIM_CHECKS)/scan_shift.txt 2> /dev/null; exit 1; }
 	cat $(SIM_CHECKS)/scan_shift.txt
