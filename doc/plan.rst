@@ -780,10 +780,26 @@ Scan
 Full scan uses 16 chains, each inside one clock domain: 12 on ``core_clk``, one on each forwarded clock and two on
 ``mem_clk``. The trees have different insertions (150 ps against 300 ps), so a chain that crossed domains would race in
 shift. With about 7,700 core flops a core chain is near 640 flops, 6.4 us per load at 100 MHz. Falling-edge capture
-flops lead their chain, so no lockup latch is needed. Flops are swapped to scan flops after the floorplan and stitched
-by location after the first global placement. Clock gates take ``scan_en`` as their test enable, and no chain ends on a
-synchronizer's first stage. In the RTL, ``scan_out`` is tied to zero and ``scan_in`` is not read until the chains are
-stitched.
+flops lead their chain, so no lockup latch is needed. Clock gates take ``scan_en`` as their test enable, and no chain
+ends on a synchronizer's first stage. In the RTL, ``scan_out`` is tied to zero and ``scan_in`` is not read until the
+chains are stitched.
+
+Flops are swapped to scan flops after the floorplan and stitched after the first global placement. That stitch fixes
+which flops a chain holds: a domain's flops are cut into strips of equal count from west to east, one strip per
+chain. The order inside a chain is set again once the clock trees are built, before any hold repair, because shift
+hold at FF depends on the tree more than on the wire. A link between two flops on the same leaf net shares the whole
+clock path, and before repair such links had a median hold slack of 23 ps in shift at FF. A link between leaves also
+carries the skew between them (up to about 12 ps) and the 5% derate on the part of the two clock paths that is not
+shared, so one in four of them fell under the 15 ps repair margin. The placement order, a snake over bands of four
+rows, crossed leaves on 40% of its links.
+
+The clock-tree step therefore walks each chain leaf by leaf, with the flops of a leaf in nearest-neighbour order. It
+takes as the next leaf the one with the flop closest to the last flop, where each picosecond by which that leaf's
+clock arrives later than the current leaf's counts as 2 um. A um of scan wire buys back about 1 ps of hold at FF, so
+this leans the links between leaves towards later-to-earlier arrival without long detours. Falling-edge flops still
+come first, and the chain's last flop is never a synchronizer's first stage. The step rewrites the chain record
+(``build/flow/scan_chains.tsv``), and the shift simulation runs on the final netlist against that record. The run
+record "Scan-link hold" gives the figures.
 
 Verification
 ============

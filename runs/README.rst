@@ -152,6 +152,17 @@ whose record gave the area another way shows "not kept".
      - 9,000
      - `Receive lanes on the routed database <lane_eco.rst>`_
 
+   * - scan-hold
+     - b1413e0
+     - final (flow timing)
+     - +36.5
+     - 0
+     - +14.5
+     - 34 edges (adjusted)
+     - 0
+     - 8,890
+     - `Scan-link hold <scan_hold.rst>`_
+
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
    the same layout, and its placement check read 8,940 um2.
