@@ -142,7 +142,7 @@ whose record gave the area another way shows "not kept".
      - 9,000
      - `Whole sign-off at 4d556c4 <signoff_4d556c4.rst>`_
    * - lane-eco
-     - 5fdc63a
+     - e10f438
      - final, flow timing, lanes and clocks
      - +33.6
      - 0
@@ -153,7 +153,7 @@ whose record gave the area another way shows "not kept".
      - `Receive lanes on the routed database <lane_eco.rst>`_
 
    * - scan-hold
-     - b1413e0
+     - 473d455 + 63d9ba9
      - final (flow timing)
      - +36.5
      - 0

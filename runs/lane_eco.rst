@@ -2,9 +2,9 @@ Receive lanes on the routed database
 ====================================
 
 The ECO step now re-centres the receive lanes on the routed, extracted database before it repairs hold. The run
-below is ``make final FLOW_CPUS=4-7 FLOW_THREADS=4`` at commit 5fdc63a, which redid the ECO and final steps on the
+below is ``make final FLOW_CPUS=4-7 FLOW_THREADS=4`` at commit e10f438, which redid the ECO and final steps on the
 routed layout of e31e7ac (same RTL and routing), followed by ``make lane-report``, ``make check-clocks`` at SS and FF
-and ``make timing-final``. Commit 4c45bcb only moved the report of the final lanes to ``build/flow/final`` and gave the
+and ``make timing-final``. Commit f7774ba only moved the report of the final lanes to ``build/flow/final`` and gave the
 same final DEF.
 
 Cause
@@ -143,9 +143,9 @@ Other checks
 - Swaps and hold buffers together: the hold margin of 10 ps finds no pin on this layout, so the fill step was run
   once more by hand into a scratch folder with a margin of 14 ps. It found five pins, and detailed placement failed
   on the two buffers whose loads are capture-bus registers, also with no swap made. Those regions are full and a
-  buffer outside their group may not stay inside them. Since 7abaeac such buffers start 1 um beyond the region's
+  buffer outside their group may not stay inside them. Since e039e1f such buffers start 1 um beyond the region's
   inner side, and the same trial then made the ten swaps, placed the five buffers and routed their ten nets with no
-  router violations. With the real margin, 7abaeac gives the same ``5_route.odb`` as 5fdc63a.
+  router violations. With the real margin, e039e1f gives the same ``5_route.odb`` as e10f438.
 
 Not checked
 -----------

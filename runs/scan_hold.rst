@@ -8,7 +8,8 @@ front of SRAM inputs, most of those behind the inverter ahead of a write-data pi
 inputs. Every layout here was built by ``make final`` on the same placement with four threads on cores 0 to 3, and
 the timing is the flow's own (``make timing-final``, extracted parasitics). Rebuilt from its placement with the old
 scripts, the e31e7ac layout came out byte for byte the same, so the two columns below differ only by the chain
-order.
+order. The tree order was built from commit 473d455 with the reorder alone (commits b836495 and 63d9ba9), ahead of
+the lane ECO of the record "Receive lanes on the routed database".
 
 Cause
 -----
