@@ -571,7 +571,7 @@ module fde_tb;
     longint edge_a;
     longint edge_b;
     real    start;
-    start = $realtime + 2.0 * rx_period;
+    start = $realtime + 2.0 * rx_period + 5.0 * rx_period * band_b.lead_frames;
     edge_a = band_a.edge_at_or_after(start, a_falling);
     edge_b = band_b.edge_nearest(band_a.edge_time(edge_a) + skew_ns, b_falling);
     band_a.start_at(edge_a);
@@ -1423,6 +1423,14 @@ module fde_tb;
     // both on falling edges, nearly aligned
     align_skew(1'b1, 1'b1, 0.1);
     full_record("both bands on falling edges", 1'b1, 1'b1, 0.1, case_blocks);
+
+    // Band B sends one frame of zeros ahead of frame 0, so its frame count runs one ahead of band A's
+    // and it locks a frame earlier. Its frames arrive late, so the first one after band A's lock is the
+    // partner of band A's frame 3, which brought that lock and is not paired.
+    align_skew(1'b0, 1'b0, 0.85 * rx_period);
+    band_b.lead_frames = 1;
+    full_record("band B one frame ahead in count", 1'b0, 1'b0, 0.85 * rx_period, case_blocks);
+    band_b.lead_frames = 0;
 
     // a frame with a wrong frame-lane pattern loses lock and ends the record
     arm_record();

@@ -26,6 +26,7 @@ module fde_tb_band (
   int    frame_index;
   int    ui;
   int    disturb_frame;
+  int    lead_frames;
 
   initial begin
     clk = 1'b0;
@@ -44,6 +45,7 @@ module fde_tb_band (
     frame_index = 0;
     ui = 0;
     disturb_frame = -1;
+    lead_frames = 0;
   end
 
   function automatic real edge_time(longint n);
@@ -90,8 +92,9 @@ module fde_tb_band (
     complete = count > 0 && samples[count - 1] <= 16'h03FF;
   endtask
 
+  // Frame 0 starts at the edge, after lead_frames frames of zeros.
   task automatic start_at(longint edge_number);
-    start_edge = edge_number;
+    start_edge = edge_number - 10 * lead_frames;
     start_pending = 1'b1;
     frame_limit = -1;
   endtask
@@ -112,7 +115,7 @@ module fde_tb_band (
   endfunction
 
   function automatic logic [9:0] sample_of(int index);
-    if (index < sample_count)
+    if (index >= 0 && index < sample_count)
       return samples[index][9:0];
     return '0;
   endfunction
@@ -123,7 +126,7 @@ module fde_tb_band (
     if (!sending && start_pending && n == start_edge) begin
       sending = 1'b1;
       start_pending = 1'b0;
-      frame_index = 0;
+      frame_index = -lead_frames;
       ui = 0;
     end
 
@@ -140,7 +143,7 @@ module fde_tb_band (
     end
     data = bits;
     frame = (ui < 5);
-    if (frame_index == disturb_frame && ui == 7)
+    if (disturb_frame >= 0 && frame_index == disturb_frame && ui == 7)
       frame = 1'b1;
 
     ui++;
