@@ -86,3 +86,23 @@ scheme = "qualified"
 from = ["u_rx_a.u_fifo.g_entry[*].entry_data", "u_rx_b.u_fifo.g_entry[*].entry_data"]
 reason = "FIFO words, read only after the synchronized write pointer shows them written"
 
+# design hazards planted in the RTL, each caught by the bench
+[[fault]]
+name = "estimate_gate_without_reset"
+patch = "tests/faults/estimate_gate_without_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+name = "pairing_by_frame_index"
+patch = "tests/faults/pairing_by_frame_index.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "write_side_leaves_flush_first"
+patch = "tests/faults/write_side_leaves_flush_first.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+name = "estimate_on_own_block"
+patch = "tests/faults/estimate_on_own_block.patch"
+fails = "bench:run/test=pilot"
