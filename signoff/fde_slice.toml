@@ -106,3 +106,10 @@ fails = "bench:run/test=reset_core"
 name = "estimate_on_own_block"
 patch = "tests/faults/estimate_on_own_block.patch"
 fails = "bench:run/test=pilot"
+
+# scan clock inverted at the rxb clock mux, seen only at scan_out of the stitched netlist
+[[fault]]
+name = "rxb_scan_clock_inverted"
+build = "python3 tests/faults/invert_rxb_scan_clock.py --in-place"
+command = "make --no-print-directory -f tools/sim.mk scan-shift"
+says = "scan shift: FAIL, 1 of 16 chains"
