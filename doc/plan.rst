@@ -829,8 +829,8 @@ netlists against the vectors it writes. The bench runs are:
      - delay and phase steps of both signs up to the clamp, pilots at the earliest and latest slots, and a pair whose
        second pilot leaves the separator first
    * - ``test=framing``
-     - both lock orders, bands skewed up to one forwarded-clock period, frames on either edge, a frame-lane
-       disturbance, no lock after three good frames and lock on the fourth for each band
+     - both lock orders, bands skewed up to one forwarded-clock period, frames on either edge, band B one frame
+       ahead in count, a frame-lane disturbance, no lock after three good frames and lock on the fourth for each band
    * - ``test=fullscale``
      - full-scale tones and DC and Nyquist content, saturation against the model
    * - ``test=stop_flush``
@@ -843,6 +843,43 @@ netlists against the vectors it writes. The bench runs are:
 The model's own tests in ``tests/model/`` cover the transforms with impulses and tones, and compare the slice with
 linear convolution and with an ideal floating-point stitch at both delay limits. The tracker asserts its 21-cycle
 bound (in the blender, which sees both ends of the loop) and the overlap buffer asserts that no write hits an unread row, in every run.
+
+Hazards that the design review found in the design's mechanisms are kept as deliberate faults in
+``tests/faults/``. The sign-off faults check plants each in a scratch copy of the project and its build and requires
+the named check to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 34
+
+   * - Hazard
+     - Fault
+     - Caught by
+     - Result
+   * - R1, a clock gate's enable without its reset term
+     - ``estimate_gate_without_reset.patch``, the tracker's estimate gate loses ``rst``
+     - ``test=reset_core``
+     - caught, ``PHASE`` reads 0x0416 after a core reset in mid-record
+   * - R2, bands paired by frame index
+     - ``pairing_by_frame_index.patch``, both frame queues take every frame once both bands are locked
+     - ``test=framing``
+     - caught by the record with band B one frame ahead in count. Without that record the bench passed.
+   * - R17, the FIFO write side leaving its flush first
+     - ``write_side_leaves_flush_first.patch``, the write side's flush follows its own reset only
+     - ``test=reset_core``
+     - caught, the bands never pair again after a core reset
+   * - R8, a block rotated with its own estimate
+     - ``estimate_on_own_block.patch``, the rotation reads the tracker's estimate, not the copy latched at slot 0
+     - ``test=pilot``
+     - caught, ``pilot_low`` differs from output 0 on, and eight other runs fail as well
+   * - scan clock inverted at the ``rxb`` clock mux (mutant 26)
+     - ``invert_rxb_scan_clock.py``, on the netlist that the scan-shift step reads
+     - scan shift
+     - caught, chain 15 fails with 358 of 736 bits wrong
+
+The results are from the faults check at 08f8f61 (``signoff run signoff/fde_slice.toml --only faults``), which
+caught all five. The shift simulation catches the scan fault only because it drives ``scan_in`` after the falling
+edge (run record "Surviving mutants", section "Mutant 26 in the shift simulation").
 
 Registers held in unpacked arrays are declared with descending ranges (``[7:0]``, not ``[0:7]``). The sign-off
 register proof reads an upward array as a vector numbered from the other end, so ``stage_valid[1]`` of the netlist

@@ -163,6 +163,17 @@ whose record gave the area another way shows "not kept".
      - 8,890
      - `Scan-link hold <scan_hold.rst>`_
 
+   * - faults-08f8f61
+     - 08f8f61
+     - faults check, five planted faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Surviving mutants <mutants.rst>`_
+
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
    the same layout, and its placement check read 8,940 um2.

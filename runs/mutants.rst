@@ -327,3 +327,66 @@ fixed while ``busy`` is 1 (fde_slice interface, section Control). Blocks leave t
 a record start or a core reset clears the flags, so whenever a flag is set the next pilot belongs to the same block
 and the real design compares equal numbers. With every number 0 the mutant compares equal as well. ``pair_block``
 goes on as ``estimate_block``, which only assertions read, as for mutant 107 of the first draw.
+
+Mutant 26 in the shift simulation
+=================================
+
+Mutant 26 inverts ``clk_scan`` in the ``rxb`` clock mux, and the RTL bench cannot see it (see above). We planted
+it in the stitched netlist instead. ``tests/faults/invert_rxb_scan_clock.py`` asks ``tools/sim.mk`` for the
+netlist and chain record that the scan-shift step reads, finds the one cell that both ``rxb_clk`` and ``scan_clk``
+reach through their port buffers (``OA222x2`` ``_054673_`` in both the placed and the routed netlist), and moves its
+two ``scan_clk`` pins to a new inverter. The sign-off faults check runs it on a scratch copy of the build and then
+``make -f tools/sim.mk scan-shift``, which must print the failing chain. At 08f8f61 the check passed the clean copy
+and caught the fault, along with the four design hazards listed in the plan (section Verification).
+
+The shift simulation catches it as it stands. In the stitched record the ``rxb_clk`` chain is chain 15, with nine
+falling-edge capture flops ahead of 194 rising-edge flops:
+
+::
+
+   chain  clock      length  compared  mismatches  unknown  first miss  result
+   14     rxa_clk      203       736           0        0           -  pass
+   15     rxb_clk      203       736         358        0           1  FAIL
+   scan shift: FAIL, 1 of 16 chains
+
+The simulation drives ``scan_in`` 2.5 ns before each rising edge of ``scan_clk``, which is after the falling edge.
+With the inverted clock the nine leading flops take that bit at the rising edge 2.5 ns later instead of at the
+next falling edge, the rest of the chain shifts on falling edges, and every bit leaves ``scan_out`` one cycle
+early. About half of a random stream then differs.
+
+We also tried the timing that the shift constraints give a tester, on a scratch copy of the bench: ``scan_in``
+driven 1 ns after the launching rising edge (input delay 0 to 2 ns), ``scan_out`` sampled 2 ns before the capturing
+one (output delay 0 to 2 ns), and each chain's latency taken from its record, which is one cycle less for the two
+chains led by falling-edge flops. The clean netlist passes, and so does the mutant. With ``scan_in`` settled before
+the falling edge, the mutant's first flop takes each bit half a cycle late, at the next rising edge, and the bit
+reaches the last flop half a cycle late too, at a falling edge between the two windows. It is sampled in the same
+cycle with either clock. The bench therefore keeps its own drive time, and the fault entry holds it to that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 18 18
+
+   * - Netlist
+     - ``scan_in`` driven, ``scan_out`` sampled
+     - Clean
+     - Mutant 26
+   * - placed
+     - both 2.5 ns before each rising edge (the shift simulation)
+     - 16 of 16 pass
+     - chain 15 fails, 358 of 736 bits
+   * - routed (``6_final.v``)
+     - as above
+     - 16 of 16 pass
+     - chain 15 fails, 358 of 736 bits
+   * - placed
+     - 1 ns after the rising edge, sampled 2 ns before the next
+     - 16 of 16 pass
+     - 16 of 16 pass
+
+Three points stay open. A tester working to the shift constraints would not see the mutant at ``scan_out``. At
+that timing it shows only as ``scan_in`` changing 0 to 2 ns after the rising edge that now captures the chain's
+first flop, which is a hold check in shift mode on the damaged netlist, and we did not run it. The tester must also
+expect a bit on chains 14 and 15 one cycle sooner than on the others, since their first flops take it at the falling
+edge of the cycle in which it was driven. Finally, the stitched record puts ``mem_clk`` on chains 12 and 13,
+``rxa_clk`` on 14 and ``rxb_clk`` on 15, while the interface specification (section Ports, row ``scan_in``) lists 12
+on ``rxa_clk``, 13 on ``rxb_clk`` and 14 and 15 on ``mem_clk``. One of the two must change.
