@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: a copy of the shift netlist with scan_clk inverted at the rxb clock mux."""
+"""Deliberate test bug: scan_clk inverted at the rxb clock mux of the netlist that the scan-shift step reads."""
 
 import argparse
 import re
