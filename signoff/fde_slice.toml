@@ -113,3 +113,4 @@ name = "rxb_scan_clock_inverted"
 build = "python3 tests/faults/invert_rxb_scan_clock.py --in-place"
 command = "make --no-print-directory -f tools/sim.mk scan-shift"
 says = "scan shift: FAIL, 1 of 16 chains"
+needs = ["build/flow/final/fde_slice.v"]

@@ -77,7 +77,7 @@ def main():
     where.add_argument("--out", help="folder for a damaged copy and its chain record")
     args = parser.parse_args()
 
-    netlist = Path(make_variable("SIM_PLACED_NETLIST"))
+    netlist = Path(make_variable("SIM_SCAN_NETLIST"))
     chains = Path(make_variable("SIM_SCAN_CHAINS"))
     for path in (netlist, chains):
         if not path.is_file():
