@@ -877,7 +877,7 @@ the named check to fail.
      - scan shift
      - caught, chain 15 fails with 358 of 736 bits wrong
 
-The results are from the faults check at 08f8f61 (``signoff run signoff/fde_slice.toml --only faults``), which
+The results are from the faults check at bc68185 (``signoff run signoff/fde_slice.toml --only faults``), which
 caught all five. The shift simulation catches the scan fault only because it drives ``scan_in`` after the falling
 edge (run record "Surviving mutants", section "Mutant 26 in the shift simulation").
 

@@ -163,8 +163,8 @@ whose record gave the area another way shows "not kept".
      - 8,890
      - `Scan-link hold <scan_hold.rst>`_
 
-   * - faults-08f8f61
-     - 08f8f61
+   * - faults-bc68185
+     - bc68185
      - faults check, five planted faults
      - n/a
      - n/a

@@ -336,7 +336,7 @@ it in the stitched netlist instead. ``tests/faults/invert_rxb_scan_clock.py`` as
 netlist and chain record that the scan-shift step reads, finds the one cell that both ``rxb_clk`` and ``scan_clk``
 reach through their port buffers (``OA222x2`` ``_054673_`` in both the placed and the routed netlist), and moves its
 two ``scan_clk`` pins to a new inverter. The sign-off faults check runs it on a scratch copy of the build and then
-``make -f tools/sim.mk scan-shift``, which must print the failing chain. At 08f8f61 the check passed the clean copy
+``make -f tools/sim.mk scan-shift``, which must print the failing chain. At bc68185 the check passed the clean copy
 and caught the fault, along with the four design hazards listed in the plan (section Verification).
 
 The shift simulation catches it as it stands. In the stitched record the ``rxb_clk`` chain is chain 15, with nine
@@ -383,10 +383,9 @@ cycle with either clock. The bench therefore keeps its own drive time, and the f
      - 16 of 16 pass
      - 16 of 16 pass
 
-Three points stay open. A tester working to the shift constraints would not see the mutant at ``scan_out``. At
+Two points stay open. A tester working to the shift constraints would not see the mutant at ``scan_out``. At
 that timing it shows only as ``scan_in`` changing 0 to 2 ns after the rising edge that now captures the chain's
 first flop, which is a hold check in shift mode on the damaged netlist, and we did not run it. The tester must also
 expect a bit on chains 14 and 15 one cycle sooner than on the others, since their first flops take it at the falling
-edge of the cycle in which it was driven. Finally, the stitched record puts ``mem_clk`` on chains 12 and 13,
-``rxa_clk`` on 14 and ``rxb_clk`` on 15, while the interface specification (section Ports, row ``scan_in``) lists 12
-on ``rxa_clk``, 13 on ``rxb_clk`` and 14 and 15 on ``mem_clk``. One of the two must change.
+edge of the cycle in which it was driven. The interface specification (section Ports, row ``scan_in``) now numbers
+the chains as the stitched record does: ``mem_clk`` on 12 and 13, ``rxa_clk`` on 14 and ``rxb_clk`` on 15.
