@@ -61,8 +61,10 @@ lane-report: $(CHECK_DEF) $(CHECK_SPEF) $(LANE_SCRIPTS)
 	$(LANE_REPORT)
 
 # hand-off views of the routed design
-HANDOFF_VIEWS := fde_slice.gds fde_slice.lef fde_slice_ss.lib fde_slice_ff.lib fde_slice.v fde_slice.spef \
-  fde_slice_func.sdc fde_slice_shift.sdc fde_slice_lanes.txt
+HANDOFF_MODELS := $(foreach view,fde_slice_ss fde_slice_ff fde_slice_shift_ss fde_slice_shift_ff,$(view).lib \
+  $(view)_early.lib)
+HANDOFF_VIEWS := fde_slice.gds fde_slice.lef $(HANDOFF_MODELS) fde_slice.v fde_slice.spef fde_slice_func.sdc \
+  fde_slice_shift.sdc fde_slice_lanes.txt
 HANDOFF_SESSION = CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_SPEF=$(HANDOFF)/fde_slice.spef \
   $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/handoff_views.tcl
 
@@ -96,28 +98,40 @@ $(HANDOFF)/fde_slice_shift.sdc: $(STAMPS)/handoff-shift
 	HANDOFF_SDC=$@ CHECK_SDC=constraints/shift.sdc CHECK_LIBS="$(CHECK_LIBS_SS)" CHECK_REFERENCE_PINS=1 \
 	  $(HANDOFF_SESSION) > $(HANDOFF)/shift.log 2>&1 || { tail -20 $(HANDOFF)/shift.log; exit 1; }
 
-# Each timing model comes from a session with its corner alone, and from constraints without the driving
-# cells, which would otherwise add the clock port's driver to every arc.
-$(STAMPS)/handoff-model-sdc: FORCE
-	+@$(STAMP) $@ --target $(HANDOFF)/model.sdc constraints/func.sdc
+# Each timing model comes from sessions with one corner and one mode. The first writes the delays as
+# an SDF with the drivers of the constraints, so that the first cells see their slew. The second reads
+# it back and writes the model without the drivers, which would otherwise add the clock port's driver
+# to every arc. Both leave out the output loads, which the model's output tables add again.
+$(STAMPS)/handoff-model-sdc-func $(STAMPS)/handoff-model-sdc-shift: $(STAMPS)/handoff-model-sdc-%: FORCE
+	+@$(STAMP) $@ --target $(HANDOFF)/model_$*.sdc --target $(HANDOFF)/model_$*_driven.sdc \
+	  --text "^set_load ^set_driving_cell" constraints/$*.sdc
 
-$(HANDOFF)/model.sdc: $(STAMPS)/handoff-model-sdc
+$(HANDOFF)/model_func.sdc $(HANDOFF)/model_shift.sdc: $(HANDOFF)/model_%.sdc: $(STAMPS)/handoff-model-sdc-%
 	mkdir -p $(@D)
-	grep -v "^set_driving_cell" constraints/func.sdc > $@
+	grep -v "^set_load" constraints/$*.sdc > $(HANDOFF)/model_$*_driven.sdc
+	grep -v "^set_driving_cell" $(HANDOFF)/model_$*_driven.sdc > $@
 
-$(HANDOFF)/fde_slice_ss.lib $(STAMPS)/handoff-model-ss: MODEL_CORNER := SS
-$(HANDOFF)/fde_slice_ff.lib $(STAMPS)/handoff-model-ff: MODEL_CORNER := FF
+# $(1) view, $(2) mode, $(3) corner; the late view goes with -max and the early one with -min
+define model_rules
+$$(STAMPS)/handoff-model-$(2)-$(3): $$(CHECK_DEF) $$(HANDOFF)/fde_slice.spef $$(HANDOFF)/model_$(2).sdc FORCE
+	+@$$(STAMP) $$@ --target $$(HANDOFF)/$(1).lib --target $$(HANDOFF)/$(1)_early.lib \
+	  --text "$$(OPENROAD) $(2) $(3)" $$(CHECK_DEF) $$(HANDOFF)/fde_slice.spef $$(HANDOFF)/model_$(2).sdc \
+	  $$(HANDOFF)/model_$(2)_driven.sdc scripts/handoff_views.tcl scripts/derate_sdf.py scripts/merge_models.py \
+	  scripts/load_design.tcl $$(CHECK_LEFS) $$(CHECK_LIBS_$(3))
 
-$(STAMPS)/handoff-model-ss $(STAMPS)/handoff-model-ff: $(STAMPS)/handoff-model-%: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef \
-  $(HANDOFF)/model.sdc FORCE
-	+@$(STAMP) $@ --target $(HANDOFF)/fde_slice_$*.lib --text "$(OPENROAD) $(MODEL_CORNER)" \
-	  $(CHECK_DEF) $(HANDOFF)/fde_slice.spef $(HANDOFF)/model.sdc scripts/handoff_views.tcl scripts/load_design.tcl \
-	  $(CHECK_LEFS) $(CHECK_LIBS_$(MODEL_CORNER))
+$$(HANDOFF)/$(1).lib $$(HANDOFF)/$(1)_early.lib &: $$(STAMPS)/handoff-model-$(2)-$(3)
+	HANDOFF_DELAYS=$$(HANDOFF)/$(1).sdf CHECK_SDC=$$(HANDOFF)/model_$(2)_driven.sdc CHECK_MODE=$(2) \
+	  CHECK_LIBS="$$(CHECK_LIBS_$(3))" $$(HANDOFF_SESSION) > $$(HANDOFF)/model_$(2)_$(3).log 2>&1 || { tail -20 $$(HANDOFF)/model_$(2)_$(3).log; exit 1; }
+	HANDOFF_LIB=$$(HANDOFF)/$(1).lib HANDOFF_EARLY_LIB=$$(HANDOFF)/$(1)_early.lib HANDOFF_DELAYS=$$(HANDOFF)/$(1).sdf \
+	  CHECK_SDC=$$(HANDOFF)/model_$(2).sdc CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBS="$$(CHECK_LIBS_$(3))" \
+	  $$(HANDOFF_SESSION) >> $$(HANDOFF)/model_$(2)_$(3).log 2>&1 || { tail -20 $$(HANDOFF)/model_$(2)_$(3).log; exit 1; }
+	rm -f $$(HANDOFF)/$(1).sdf
+endef
 
-$(HANDOFF)/fde_slice_ss.lib $(HANDOFF)/fde_slice_ff.lib: $(HANDOFF)/fde_slice_%.lib: $(STAMPS)/handoff-model-%
-	HANDOFF_LIB=$@ CHECK_SDC=$(HANDOFF)/model.sdc CHECK_CORNER=$(MODEL_CORNER) \
-	  CHECK_LIBS="$(CHECK_LIBS_$(MODEL_CORNER))" $(HANDOFF_SESSION) > $(HANDOFF)/model_$(MODEL_CORNER).log 2>&1 \
-	  || { tail -20 $(HANDOFF)/model_$(MODEL_CORNER).log; exit 1; }
+$(eval $(call model_rules,fde_slice_ss,func,SS))
+$(eval $(call model_rules,fde_slice_ff,func,FF))
+$(eval $(call model_rules,fde_slice_shift_ss,shift,SS))
+$(eval $(call model_rules,fde_slice_shift_ff,shift,FF))
 
 # The lane report goes along whatever its verdict; only a report that could not be made stops the hand-off.
 $(STAMPS)/handoff-lanes: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef FORCE

@@ -25,7 +25,53 @@ if {[wanted HANDOFF_SDC]} {
   write_sdc -no_timestamp -digits 3 $::env(HANDOFF_SDC)
 }
 
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1, which leaves the chain
+# tails unclocked in shift and scan_out without an arc. The shift models are written with scan_en free.
+if {([wanted HANDOFF_DELAYS] || [wanted HANDOFF_LIB]) && [wanted CHECK_MODE] && $::env(CHECK_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# delays for the timing models, with the port drivers' slew
+if {[wanted HANDOFF_DELAYS] && ![wanted HANDOFF_LIB]} {
+  write_sdf -no_timestamp -digits 4 $::env(HANDOFF_DELAYS)
+}
+
 if {[wanted HANDOFF_LIB]} {
-  write_timing_model -library_name fde_slice_[string tolower $::env(CHECK_CORNER)] -cell_name fde_slice \
-    $::env(HANDOFF_LIB)
+  set scratch [file rootname $::env(HANDOFF_LIB)]
+  set derate [file join [file dirname [info script]] derate_sdf.py]
+  set merge [file join [file dirname [info script]] merge_models.py]
+
+  # write_timing_model sets the derates aside, so the model would lose the block's own 5% OCV. We put
+  # it into the delays instead: the min and max of the SDF are scaled by the early and late derates of
+  # the constraints and read back. The arcs then hold late data against early clock for setup and the
+  # reverse for hold. The nets from the ports keep the delays of this session, without drivers, since
+  # with a driver their delay holds part of its charge, which the top counts again in the driver.
+  write_sdf -no_timestamp -digits 4 $scratch.undriven.sdf
+  exec python3 $derate --sdc $::env(CHECK_SDC) --sdf $::env(HANDOFF_DELAYS) --port-nets $scratch.undriven.sdf \
+    --out $scratch.late.sdf
+  exec python3 $derate --sdc $::env(CHECK_SDC) --sdf $::env(HANDOFF_DELAYS) --port-nets $scratch.undriven.sdf \
+    --out $scratch.early.sdf --early-only
+  write_sdc -no_timestamp $scratch.sdc
+
+  set library [file rootname [file tail $::env(HANDOFF_LIB)]]
+  read_sdf $scratch.late.sdf
+  write_timing_model -library_name $library -cell_name fde_slice $scratch.clocked.lib
+
+  # The model keeps one clock-to-output delay, the latest, which would hide hold misses at the top. A
+  # second model from early delays alone gives the outputs of the early view, read with -min.
+  read_sdf $scratch.early.sdf
+  write_timing_model -library_name $library -cell_name fde_slice $scratch.all_early.lib
+
+  # Ports under set_max_delay -ignore_clock_latency are bounded without the clock tree, but the model
+  # folds the tree into every arc. Their pins are taken from a model written with ideal clocks.
+  read_sdf $scratch.late.sdf
+  unset_propagated_clock [all_clocks]
+  write_timing_model -library_name $library -cell_name fde_slice $scratch.ideal.lib
+
+  exec python3 $merge --base $scratch.clocked.lib --take $scratch.ideal.lib --sdc $scratch.sdc --pins unlatched \
+    --out $::env(HANDOFF_LIB)
+  exec python3 $merge --base $::env(HANDOFF_LIB) --take $scratch.all_early.lib --sdc $scratch.sdc \
+    --pins clocked-outputs --out $::env(HANDOFF_EARLY_LIB)
+  file delete $scratch.undriven.sdf $scratch.late.sdf $scratch.early.sdf $scratch.sdc $scratch.clocked.lib \
+    $scratch.all_early.lib $scratch.ideal.lib
 }
