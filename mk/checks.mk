@@ -13,7 +13,7 @@ CORNER ?= SS
 MAKEOVERRIDES := $(filter-out CORNER=%,$(MAKEOVERRIDES))
 unexport CORNER
 
-.PHONY: check-clocks lane-report handoff signoff
+.PHONY: check-clocks lane-report handoff check-abstract signoff
 
 # routed design and the kit's views
 CHECK_DEF ?= build/flow/final/fde_slice.def
@@ -142,13 +142,24 @@ $(HANDOFF)/fde_slice_lanes.txt: $(STAMPS)/handoff-lanes
 	$(LANE_REPORT) > /dev/null || grep -q "^lanes SS FF: FAIL, [0-9]* misses$$" $(CHECKS)/lanes.txt
 	cp $(CHECKS)/lanes.txt $@
 
+# The checks of the hand-off views read what make handoff has built and rebuild nothing, so that a
+# damaged view is judged as it is.
+CHECK_LEF ?= $(HANDOFF)/fde_slice.lef
+CHECK_PINS ?= build/flow/floorplan/pins.tcl
+
+# abstract against the die, the pin script and the supply straps
+check-abstract: scripts/check_abstract.py
+	$(PYTHON) scripts/check_abstract.py --lef $(CHECK_LEF) --def $(CHECK_DEF) --pins $(CHECK_PINS) \
+	  --report $(CHECKS)/abstract.txt
+
 # The whole sign-off run and every own check on a fresh layout. Each check runs even after another has
 # failed, so that the summary shows them all.
-SIGNOFF_STEPS := check-cells:final check-floorplan scan-shift x-check check-clocks:SS check-clocks:FF lane-report
+SIGNOFF_STEPS := check-cells:final check-floorplan scan-shift x-check check-clocks:SS check-clocks:FF lane-report \
+  check-abstract
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 signoff:
-	$(SIGNOFF_MAKE) final sram-views
+	$(SIGNOFF_MAKE) final sram-views handoff
 	mkdir -p $(CHECKS)
 	status=0; summary=$(CHECKS)/signoff_summary.txt; \
 	$(SIGNOFF) run signoff/fde_slice.toml -j $(SIGNOFF_CPUS) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; \
