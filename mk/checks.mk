@@ -13,7 +13,7 @@ CORNER ?= SS
 MAKEOVERRIDES := $(filter-out CORNER=%,$(MAKEOVERRIDES))
 unexport CORNER
 
-.PHONY: check-clocks lane-report handoff check-abstract signoff
+.PHONY: check-clocks lane-report handoff check-abstract check-model signoff
 
 # routed design and the kit's views
 CHECK_DEF ?= build/flow/final/fde_slice.def
@@ -152,10 +152,19 @@ check-abstract: scripts/check_abstract.py
 	$(PYTHON) scripts/check_abstract.py --lef $(CHECK_LEF) --def $(CHECK_DEF) --pins $(CHECK_PINS) \
 	  --report $(CHECKS)/abstract.txt
 
+# timing models against the flat block, port group by port group
+CHECK_MODELS ?= func:SS=$(HANDOFF)/fde_slice_ss.lib func:FF=$(HANDOFF)/fde_slice_ff.lib \
+  shift:SS=$(HANDOFF)/fde_slice_shift_ss.lib shift:FF=$(HANDOFF)/fde_slice_shift_ff.lib
+
+check-model: scripts/check_model.py scripts/check_model.tcl $(CHECK_SCRIPTS)
+	$(PYTHON) scripts/check_model.py --sdc func=constraints/func.sdc shift=constraints/shift.sdc \
+	  --model $(CHECK_MODELS) --liberty-ss $(CHECK_LIBS_SS) --liberty-ff $(CHECK_LIBS_FF) $(CHECK_DESIGN) \
+	  --jobs $(CHECK_THREADS) --threads 1 --report $(CHECKS)/models.txt
+
 # The whole sign-off run and every own check on a fresh layout. Each check runs even after another has
 # failed, so that the summary shows them all.
 SIGNOFF_STEPS := check-cells:final check-floorplan scan-shift x-check check-clocks:SS check-clocks:FF lane-report \
-  check-abstract
+  check-abstract check-model
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 signoff:

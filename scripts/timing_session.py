@@ -36,8 +36,9 @@ def check_inputs(arguments, sdc_files, liberty):
         raise ReportError("missing input: " + ", ".join(missing))
 
 
-def run_session(script, raw, arguments, corner, mode, sdc, liberty):
-    """One openroad session of script, writing raw; fails on a non-zero exit or an incomplete raw file."""
+def run_session(script, raw, arguments, corner, mode, sdc, liberty, settings=None, program=None):
+    """One openroad session of script, writing raw; fails on a non-zero exit or an incomplete raw file.
+    Settings are further environment variables for the script, and program may name another timer."""
     raw = Path(raw)
     raw.parent.mkdir(parents=True, exist_ok=True)
     raw.unlink(missing_ok=True)
@@ -54,7 +55,8 @@ def run_session(script, raw, arguments, corner, mode, sdc, liberty):
         "CHECK_MODE": mode,
         "CHECK_RAW": str(raw),
     })
-    command = [arguments.openroad, "-exit", "-no_init", "-threads", str(arguments.threads), str(script)]
+    environment.update(settings or {})
+    command = [program or arguments.openroad, "-exit", "-no_init", "-threads", str(arguments.threads), str(script)]
     with open(log, "w") as output:
         try:
             result = subprocess.run(command, env=environment, stdout=output, stderr=subprocess.STDOUT)
@@ -62,7 +64,7 @@ def run_session(script, raw, arguments, corner, mode, sdc, liberty):
             raise ReportError(f"{command[0]}: {error}")
     if result.returncode != 0:
         tail = log.read_text(errors="replace").splitlines()[-15:]
-        raise ReportError(f"{mode} at {corner}: openroad exited with {result.returncode}, see {log}\n"
+        raise ReportError(f"{mode} at {corner}: {command[0]} exited with {result.returncode}, see {log}\n"
                           + "\n".join(tail))
     return read_raw(raw)
 
