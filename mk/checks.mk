@@ -13,7 +13,7 @@ CORNER ?= SS
 MAKEOVERRIDES := $(filter-out CORNER=%,$(MAKEOVERRIDES))
 unexport CORNER
 
-.PHONY: check-clocks lane-report handoff check-abstract check-model signoff
+.PHONY: check-clocks lane-report lane-record handoff check-abstract check-model signoff
 
 # routed design and the kit's views
 CHECK_DEF ?= build/flow/final/fde_slice.def
@@ -160,6 +160,15 @@ check-model: scripts/check_model.py scripts/check_model.tcl $(CHECK_SCRIPTS)
 	$(PYTHON) scripts/check_model.py --sdc func=constraints/func.sdc shift=constraints/shift.sdc \
 	  --model $(CHECK_MODELS) --liberty-ss $(CHECK_LIBS_SS) --liberty-ff $(CHECK_LIBS_FF) $(CHECK_DESIGN) \
 	  --jobs $(CHECK_THREADS) --threads 1 --report $(CHECKS)/models.txt
+
+# the lane report as a committed record of the current layout
+lane-record: $(CHECK_DEF) $(CHECK_SPEF) $(LANE_SCRIPTS)
+	$(LANE_REPORT) > /dev/null || grep -q "^lanes SS FF: FAIL, [0-9]* misses$$" $(CHECKS)/lanes.txt
+	commit=$$(git rev-parse --short HEAD); record=runs/lanes_$$commit.txt; \
+	{ echo "Per-lane report written by make lane-record (scripts/lane_report.py) at commit $$commit,"; \
+	  echo "from $(CHECK_DEF) (sha256 $$(sha256sum $(CHECK_DEF) | cut -c1-12)) and $(CHECK_SPEF)."; \
+	  echo; cat $(CHECKS)/lanes.txt; } > $$record; \
+	echo "wrote $$record"
 
 # The whole sign-off run and every own check on a fresh layout. Each check runs even after another has
 # failed, so that the summary shows them all.
