@@ -117,7 +117,7 @@ $$(STAMPS)/handoff-model-$(2)-$(3): $$(CHECK_DEF) $$(HANDOFF)/fde_slice.spef $$(
 	+@$$(STAMP) $$@ --target $$(HANDOFF)/$(1).lib --target $$(HANDOFF)/$(1)_early.lib \
 	  --text "$$(OPENROAD) $(2) $(3)" $$(CHECK_DEF) $$(HANDOFF)/fde_slice.spef $$(HANDOFF)/model_$(2).sdc \
 	  $$(HANDOFF)/model_$(2)_driven.sdc scripts/handoff_views.tcl scripts/derate_sdf.py scripts/merge_models.py \
-	  scripts/load_design.tcl $$(CHECK_LEFS) $$(CHECK_LIBS_$(3))
+	  scripts/early_view.py scripts/load_design.tcl $$(CHECK_LEFS) $$(CHECK_LIBS_$(3))
 
 $$(HANDOFF)/$(1).lib $$(HANDOFF)/$(1)_early.lib &: $$(STAMPS)/handoff-model-$(2)-$(3)
 	HANDOFF_DELAYS=$$(HANDOFF)/$(1).sdf CHECK_SDC=$$(HANDOFF)/model_$(2)_driven.sdc CHECK_MODE=$(2) \

@@ -36,7 +36,6 @@ def derates(sdc):
     return found
 
 
-IOPATH = re.compile(r"\(IOPATH (.+?) ((?:\((?:-?[\d.]*:){2}-?[\d.]*\)\s*)+)\)")
 TRIPLE = re.compile(r"\((-?[\d.]*):(-?[\d.]*):(-?[\d.]*)\)")
 
 
@@ -50,78 +49,37 @@ def port_nets(text):
     return found
 
 
-def scale(text, factors, early_only=False):
-    """The SDF with every delay under DELAY scaled; timing checks are left as they are.
+def scale(text, factors):
+    """The SDF with every delay under DELAY scaled by the derates; timing checks are left as they are.
 
-    The timer reads back only some conditional entries, and an entry without a condition sets every arc
-    between two pins. Every entry of a pin pair therefore gets the least min and the largest max of the
-    pair, which is what the timer takes from the conditional arcs when it calculates the delays itself.
-    With early_only, the max takes the scaled min too, for a view of early delays alone."""
-    lines = text.splitlines(keepends=True)
-
-    # extremes of each pin pair of each instance
-    instance = None
-    extremes = {}
-    for line in lines:
-        match = re.match(r"\s*\(INSTANCE\s*([^)]*)\)", line)
-        if match:
-            instance = match.group(1)
-        match = IOPATH.search(line)
-        if match:
-            key = (instance, match.group(1))
-            for index, (low, _, high) in enumerate(TRIPLE.findall(match.group(2))):
-                low_seen, high_seen = extremes.get((key, index), (None, None))
-                if low:
-                    low_seen = float(low) if low_seen is None else min(low_seen, float(low))
-                if high:
-                    high_seen = float(high) if high_seen is None else max(high_seen, float(high))
-                extremes[(key, index)] = (low_seen, high_seen)
-
+    Each entry keeps its own delays. The entry without a condition stands for the arc without one, which
+    case analysis never disables, so that the latest delay of a pin pair comes out as in the timer's own
+    calculation, and the earliest too wherever the timer reads the conditional entries back."""
     cell_type = None
-    instance = None
     section = None
     output = []
-    for line in lines:
+    for line in text.splitlines(keepends=True):
         stripped = line.strip()
         match = re.match(r'\(CELLTYPE "([^"]+)"\)', stripped)
         if match:
             cell_type = match.group(1)
-        match = re.match(r"\(INSTANCE\s*([^)]*)\)", stripped)
-        if match:
-            instance = match.group(1)
         if stripped.startswith("(DELAY"):
             section = "delay"
         elif stripped.startswith("(TIMINGCHECK"):
             section = "check"
-        if section != "delay":
-            output.append(line)
-            continue
+        if section == "delay" and ("(IOPATH" in stripped or "(INTERCONNECT" in stripped):
+            early, late = factors["early"], factors["late"]
+            if "(IOPATH" in stripped:
+                for names, cell_early, cell_late in factors["cells"]:
+                    if cell_type in names:
+                        early, late = cell_early, cell_late
 
-        early, late = factors["early"], factors["late"]
-        match = IOPATH.search(line)
-        if match:
-            for names, cell_early, cell_late in factors["cells"]:
-                if cell_type in names:
-                    early, late = cell_early, cell_late
-            key = (instance, match.group(1))
-            triples = []
-            for index in range(len(TRIPLE.findall(match.group(2)))):
-                low, high = extremes[(key, index)]
-                if early_only:
-                    high = low
-                shown_low = "" if low is None else f"{low * early:.4f}"
-                shown_high = "" if high is None else f"{high * (early if early_only else late):.4f}"
-                triples.append(f"({shown_low}::{shown_high})")
-            line = line[:match.start(2)] + " ".join(triples) + line[match.start(2) + len(match.group(2).rstrip()):]
-        elif "(INTERCONNECT" in stripped:
             def scaled(match, early=early, late=late):
                 low, typical, high = match.groups()
-                if early_only:
-                    high = low
-                    late = early
-                low = "" if not low else f"{float(low) * early:.4f}"
-                high = "" if not high else f"{float(high) * late:.4f}"
+                low = f"{float(low) * early:.4f}" if low else ""
+                high = f"{float(high) * late:.4f}" if high else ""
                 return f"({low}:{typical}:{high})"
+
             line = TRIPLE.sub(scaled, line)
         output.append(line)
     return "".join(output)
@@ -132,7 +90,6 @@ def main():
     parser.add_argument("--sdc", required=True, help="constraints with the derates")
     parser.add_argument("--sdf", required=True, help="SDF to read")
     parser.add_argument("--out", required=True, help="scaled SDF to write")
-    parser.add_argument("--early-only", action="store_true", help="early delays in both min and max")
     parser.add_argument("--port-nets", help="SDF whose entries for the nets from the ports replace those of --sdf")
     arguments = parser.parse_args()
     try:
@@ -148,7 +105,7 @@ def main():
             match = re.match(r"\s*\(INTERCONNECT (\S+) (\S+) ", line)
             lines.append(replaced.get(match.groups(), line) if match else line)
         text = "".join(lines)
-    Path(arguments.out).write_text(scale(text, factors, arguments.early_only))
+    Path(arguments.out).write_text(scale(text, factors))
     return 0
 
 

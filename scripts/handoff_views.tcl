@@ -38,8 +38,24 @@ if {[wanted HANDOFF_DELAYS] && ![wanted HANDOFF_LIB]} {
 
 if {[wanted HANDOFF_LIB]} {
   set scratch [file rootname $::env(HANDOFF_LIB)]
-  set derate [file join [file dirname [info script]] derate_sdf.py]
-  set merge [file join [file dirname [info script]] merge_models.py]
+  set here [file dirname [info script]]
+
+  # The model keeps one clock-to-output delay, the latest, which would hide hold misses at the top. The
+  # early and late arrival at each output, with this session's own delays and derates, give the early
+  # view, which the top reads with -min.
+  set arrivals [open $scratch.arrivals w]
+  foreach port [all_outputs] {
+    foreach clock [all_clocks] {
+      set source [get_full_name [lindex [get_property $clock sources] 0]]
+      foreach edge {^ v} {
+        set times [edge_arrival $port [get_name $clock] $edge]
+        if {[lindex $times 0] ne "---" || [lindex $times 2] ne "---"} {
+          puts $arrivals "[get_full_name $port] $source $edge $times"
+        }
+      }
+    }
+  }
+  close $arrivals
 
   # write_timing_model sets the derates aside, so the model would lose the block's own 5% OCV. We put
   # it into the delays instead: the min and max of the SDF are scaled by the early and late derates of
@@ -47,31 +63,23 @@ if {[wanted HANDOFF_LIB]} {
   # reverse for hold. The nets from the ports keep the delays of this session, without drivers, since
   # with a driver their delay holds part of its charge, which the top counts again in the driver.
   write_sdf -no_timestamp -digits 4 $scratch.undriven.sdf
-  exec python3 $derate --sdc $::env(CHECK_SDC) --sdf $::env(HANDOFF_DELAYS) --port-nets $scratch.undriven.sdf \
-    --out $scratch.late.sdf
-  exec python3 $derate --sdc $::env(CHECK_SDC) --sdf $::env(HANDOFF_DELAYS) --port-nets $scratch.undriven.sdf \
-    --out $scratch.early.sdf --early-only
+  exec python3 $here/derate_sdf.py --sdc $::env(CHECK_SDC) --sdf $::env(HANDOFF_DELAYS) \
+    --port-nets $scratch.undriven.sdf --out $scratch.derated.sdf
   write_sdc -no_timestamp $scratch.sdc
 
   set library [file rootname [file tail $::env(HANDOFF_LIB)]]
-  read_sdf $scratch.late.sdf
+  read_sdf $scratch.derated.sdf
   write_timing_model -library_name $library -cell_name fde_slice $scratch.clocked.lib
-
-  # The model keeps one clock-to-output delay, the latest, which would hide hold misses at the top. A
-  # second model from early delays alone gives the outputs of the early view, read with -min.
-  read_sdf $scratch.early.sdf
-  write_timing_model -library_name $library -cell_name fde_slice $scratch.all_early.lib
 
   # Ports under set_max_delay -ignore_clock_latency are bounded without the clock tree, but the model
   # folds the tree into every arc. Their pins are taken from a model written with ideal clocks.
-  read_sdf $scratch.late.sdf
   unset_propagated_clock [all_clocks]
   write_timing_model -library_name $library -cell_name fde_slice $scratch.ideal.lib
 
-  exec python3 $merge --base $scratch.clocked.lib --take $scratch.ideal.lib --sdc $scratch.sdc --pins unlatched \
+  exec python3 $here/merge_models.py --base $scratch.clocked.lib --take $scratch.ideal.lib --sdc $scratch.sdc \
     --out $::env(HANDOFF_LIB)
-  exec python3 $merge --base $::env(HANDOFF_LIB) --take $scratch.all_early.lib --sdc $scratch.sdc \
-    --pins clocked-outputs --out $::env(HANDOFF_EARLY_LIB)
-  file delete $scratch.undriven.sdf $scratch.late.sdf $scratch.early.sdf $scratch.sdc $scratch.clocked.lib \
-    $scratch.all_early.lib $scratch.ideal.lib
+  exec python3 $here/early_view.py --base $::env(HANDOFF_LIB) --arrivals $scratch.arrivals --sdc $scratch.sdc \
+    --out $::env(HANDOFF_EARLY_LIB)
+  file delete $scratch.arrivals $scratch.undriven.sdf $scratch.derated.sdf $scratch.sdc $scratch.clocked.lib \
+    $scratch.ideal.lib
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Replace some pin groups of one timing model by those of another model of the same block."""
+"""Take the pins that the constraints bound without clock latency from a model written with ideal clocks."""
 
 import argparse
 import re
@@ -33,25 +33,18 @@ def pin_block(text, name):
     raise ValueError(f"pin {name} has no end")
 
 
-def outputs(text):
-    return set(re.findall(r'pin\("([^"]+)"\) \{\s*direction : output;', text))
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", required=True, help="model whose pins are kept")
-    parser.add_argument("--take", required=True, help="model whose pins replace them")
+    parser.add_argument("--base", required=True, help="model with propagated clocks")
+    parser.add_argument("--take", required=True, help="model with ideal clocks")
     parser.add_argument("--sdc", required=True, help="the session's constraints, as written by the timer")
-    parser.add_argument("--pins", required=True, choices=["unlatched", "clocked-outputs"],
-                        help="ports under set_max_delay -ignore_clock_latency, or the other outputs")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     try:
         text = Path(arguments.base).read_text()
         taken = Path(arguments.take).read_text()
-        unlatched = unlatched_ports(arguments.sdc)
-        names = unlatched if arguments.pins == "unlatched" else outputs(text) - unlatched
+        names = unlatched_ports(arguments.sdc)
         for name in sorted(names):
             start, end = pin_block(text, name)
             taken_start, taken_end = pin_block(taken, name)
