@@ -156,10 +156,12 @@ check-abstract: scripts/check_abstract.py
 CHECK_MODELS ?= func:SS=$(HANDOFF)/fde_slice_ss.lib func:FF=$(HANDOFF)/fde_slice_ff.lib \
   shift:SS=$(HANDOFF)/fde_slice_shift_ss.lib shift:FF=$(HANDOFF)/fde_slice_shift_ff.lib
 
+MODEL_MODES ?= func shift
+
 check-model: scripts/check_model.py scripts/check_model.tcl $(CHECK_SCRIPTS)
 	$(PYTHON) scripts/check_model.py --sdc func=constraints/func.sdc shift=constraints/shift.sdc \
-	  --model $(CHECK_MODELS) --liberty-ss $(CHECK_LIBS_SS) --liberty-ff $(CHECK_LIBS_FF) $(CHECK_DESIGN) \
-	  --jobs $(CHECK_THREADS) --threads 1 --report $(CHECKS)/models.txt
+	  --model $(CHECK_MODELS) --modes $(MODEL_MODES) --liberty-ss $(CHECK_LIBS_SS) --liberty-ff $(CHECK_LIBS_FF) \
+	  $(CHECK_DESIGN) --jobs $(CHECK_THREADS) --threads 1 --report $(CHECKS)/models.txt
 
 # the lane report as a committed record of the current layout
 lane-record: $(CHECK_DEF) $(CHECK_SPEF) $(LANE_SCRIPTS)

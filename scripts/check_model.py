@@ -78,13 +78,13 @@ def parse(lines, source):
     return {"corner": corner, "mode": mode, "design": design, "kind": kind, "slacks": slacks}
 
 
-def judge(sessions):
+def judge(sessions, modes):
     """The report's table and the list of misses."""
     by_key = {(session["mode"], session["corner"], session["kind"]): session for session in sessions}
     lines = [f"{'group':10} {'check':6} {'mode':6} {'corner':6} {'flat':>10} {'model':>10} {'difference':>11}  result"]
     misses = []
     details = []
-    for mode in MODES:
+    for mode in modes:
         for corner in CORNERS:
             flat = by_key[(mode, corner, "flat")]["slacks"]
             model = by_key[(mode, corner, "model")]["slacks"]
@@ -120,6 +120,7 @@ def main():
     parser.add_argument("--model", nargs="+", default=[], metavar="MODE:CORNER=LIB", help="each hand-off model")
     parser.add_argument("--liberty-ss", nargs="+", default=[], help="Liberty at SS, SRAM views included")
     parser.add_argument("--liberty-ff", nargs="+", default=[], help="Liberty at FF, SRAM views included")
+    parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES, help="modes to compare")
     parser.add_argument("--jobs", type=int, default=1, help="sessions at a time")
     parser.add_argument("--sta", default="sta", help="timer for the model, which needs no technology")
     parser.add_argument("--raw", nargs="+", default=[], metavar="FILE", help="judge these raw files, run nothing")
@@ -135,10 +136,10 @@ def main():
         else:
             modes = dict(item.split("=", 1) for item in arguments.sdc)
             models = dict(item.split("=", 1) for item in arguments.model)
-            if sorted(modes) != sorted(MODES):
-                raise ReportError("give --sdc func=FILE shift=FILE")
-            wanted = [f"{mode}:{corner}" for mode in MODES for corner in CORNERS]
-            if sorted(models) != sorted(wanted):
+            if not set(arguments.modes) <= set(modes):
+                raise ReportError("give --sdc MODE=FILE for each mode")
+            wanted = [f"{mode}:{corner}" for mode in arguments.modes for corner in CORNERS]
+            if not set(wanted) <= set(models):
                 raise ReportError("give --model for each of " + " ".join(wanted))
             liberty = {"SS": arguments.liberty_ss, "FF": arguments.liberty_ff}
             for corner in CORNERS:
@@ -148,7 +149,7 @@ def main():
             work.mkdir(parents=True, exist_ok=True)
             runs = []
             for kind in ("flat", "model"):
-                for mode in MODES:
+                for mode in arguments.modes:
                     for corner in CORNERS:
                         model = models[f"{mode}:{corner}"]
                         wrapper = work / f"model_{mode}_{corner}_wrapper.v"
@@ -171,11 +172,13 @@ def main():
             with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
                 raws = list(pool.map(session, runs))
         sessions = [parse(lines, path) for path, lines in raws]
+        modes_found = sorted({session["mode"] for session in sessions})
         found = sorted((session["mode"], session["corner"], session["kind"]) for session in sessions)
-        expected = sorted((mode, corner, kind) for mode in MODES for corner in CORNERS for kind in ("flat", "model"))
+        expected = sorted((mode, corner, kind) for mode in modes_found for corner in CORNERS
+                          for kind in ("flat", "model"))
         if found != expected:
             raise ReportError("the raw reports must cover flat and model in each mode and corner")
-        table, misses, details = judge(sessions)
+        table, misses, details = judge(sessions, modes_found)
     except ReportError as error:
         report.write_text(f"models: FAIL, no report: {error}\n")
         print(f"models: FAIL, no report: {error}", file=sys.stderr)
@@ -198,7 +201,7 @@ def main():
         "",
         *[f"miss: {text}" for text in misses],
         *[f"path: {text}" for text in details],
-        f"models: {'PASS' if not misses else 'FAIL'}, {len(misses)} misses",
+        f"models {' '.join(modes_found)}: {'PASS' if not misses else 'FAIL'}, {len(misses)} misses",
     ]
     report.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
