@@ -114,3 +114,33 @@ build = "python3 tests/faults/invert_rxb_scan_clock.py --in-place"
 command = "make --no-print-directory -f tools/sim.mk scan-shift"
 says = "scan shift: FAIL, 1 of 16 chains"
 needs = ["build/flow/final/fde_slice.v"]
+
+
+# own checks of the routed slice and its hand-off views, each failed by one damaged built file
+[[fault]]
+name = "slow_mem_clk_root"
+build = "python3 tests/faults/spef_load.py mem_clk 0.2"
+command = "make check-clocks CORNER=SS"
+says = "clocks SS: FAIL"
+needs = ["build/flow/final/fde_slice.def", "build/handoff/fde_slice.spef"]
+
+[[fault]]
+name = "late_lane"
+build = "python3 tests/faults/spef_load.py rxa_data[3] 0.1"
+command = "make lane-report"
+says = "miss: SS rxa_data[3] rise"
+needs = ["build/flow/final/fde_slice.def", "build/handoff/fde_slice.spef"]
+
+[[fault]]
+name = "moved_abstract_pin"
+build = "python3 tests/faults/move_pin.py cap_in_data[0] 0.144"
+command = "make check-abstract"
+says = "miss: pin cap_in_data[0]: +0.144 um along the west edge from the pin script"
+needs = ["build/flow/final/fde_slice.def", "build/handoff/fde_slice.lef"]
+
+[[fault]]
+name = "raised_model_setup"
+build = "python3 tests/faults/model_arc.py build/handoff/fde_slice_ss.lib rxa_data[0] 100"
+command = "make check-model MODEL_MODES=func"
+says = "miss: rxa_lanes setup func SS"
+needs = ["build/flow/final/fde_slice.def", "build/handoff/fde_slice.spef"]
