@@ -1,0 +1,139 @@
+Hand-off views and their checks
+===============================
+
+``make handoff`` builds the views of the routed slice from ``build/flow/final`` into ``build/handoff/``. The
+run recorded here read the layout of e31e7ac (DEF sha256 5e1e88d40af9) at commit 844087c. Two own checks
+judge the views in ``make signoff``: ``make check-abstract`` and ``make check-model``. Nothing built is
+committed except the per-lane record ``lanes_833735d.txt``, written by ``make lane-record``.
+
+Views
+-----
+
+==============================  ===============================================================================
+File                            Content
+==============================  ===============================================================================
+``fde_slice.gds``               merged layout
+``fde_slice.lef``               abstract: outline, pins, obstruction over M1 to M9, supply pins on the M9 straps
+``fde_slice_ss.lib``            late view, func at SS; ``fde_slice_ff.lib`` at FF
+``fde_slice_shift_ss.lib``      late view, shift at SS; ``fde_slice_shift_ff.lib`` at FF
+``*_early.lib``                 early view of each of the four, for hold
+``fde_slice.v``                 routed netlist without fill, tap and decap cells
+``fde_slice.spef``              extracted parasitics
+``fde_slice_func.sdc``          func constraints with the port budgets' reference registers, and
+                                ``fde_slice_shift.sdc`` for shift
+``fde_slice_lanes.txt``         per-lane report at SS and FF
+==============================  ===============================================================================
+
+Each Liberty view comes from its own sessions with one corner and one mode. The top reads the late view with
+``-max`` and the early view with ``-min`` and sets a derate of 1 on the block, because both views already hold
+the block's own 5% OCV. Port delays at the top count from the clock at the block's pin.
+
+How the timing models are written
+---------------------------------
+
+The first models, written as OpenSTA's ``write_timing_model`` gives them, disagreed with the flat block by up to
+234 ps. We found five causes and changed the views for each.
+
+1. The writer sets the SDC's derates aside, so the arcs had no OCV, and setup from the ports came out 12 to
+   23 ps optimistic at SS. The delays now go through an SDF whose min and max are scaled by the early and late
+   derates (SRAMs by their own) and read back before the model is written.
+2. The register port, the resets and the scan ports in func, and every functional port in shift, are bounded by
+   ``set_max_delay -ignore_clock_latency``. The model folds the clock tree into every arc, so these groups were
+   off by one insertion delay (215 to 234 ps). Their pins are now taken from a second model written with ideal
+   clocks.
+3. The model keeps only the latest clock-to-output delay, so output hold was 15 ps optimistic at SS. The early
+   view moves each clock-to-output arc by the early less the late arrival that the timer finds at that output.
+   A first try that wrote the early view from an all-early SDF came out 5 to 7 ps late, because the model
+   takes the latest of the conditional arcs between two pins (the root clock muxes have nine each).
+4. ``set_load`` went into the SDF's delays and the model's output tables added it again (8 ps at SS), so the
+   models are now written without the output loads. Leaving out ``set_driving_cell``, as the closing notes
+   advise, also drops the driver's slew, which cost 3 to 6 ps. The SDF now comes from a session with the
+   drivers, except for the nets from the ports, which take the delays of a session without them.
+5. OpenSTA passes no edge through a clock gate whose test enable is held at 1, so the first shift models had
+   no arc at ``scan_out``. The shift models are written with ``scan_en`` free, as the clock report does.
+
+Timing-model check
+------------------
+
+``make check-model`` times a one-instance wrapper of each model and the flat block with its SPEF, with the same
+constraints, and compares the worst slack of each port group (``build/checks/models.txt``). Port delays count
+from the clock at the port in both, because the wrapper has no registers to take a mean arrival from, so the
+slacks differ from sign-off's. An excerpt at SS, model less flat in ps:
+
+================  =====  ======  ==========  =================  ================
+Group             Check  Mode    Flat        First models       Final views
+================  =====  ======  ==========  =================  ================
+rxa lanes         setup  func    190.2       +11.6              +1.2
+rxa lanes         hold   func    272.2       +14.4              +1.8
+out_*             hold   func    300.8       +14.9              +1.8
+cap_in_*          setup  func    532.3       +22.6              +1.5
+cap_out_*         hold   func    380.1       +15.7              +1.9
+register inputs   setup  func    916.4       +214.9             -0.3
+register outputs  setup  func    762.0       -214.3             +0.7
+resets            setup  func    888.1       +234.3             -0.3
+scan_in           hold   shift   -171.4      no arc at the      +2.1 (miss)
+scan_out          hold   shift   381.3       chain ends         +2.3 (miss)
+================  =====  ======  ==========  =================  ================
+
+The final run printed::
+
+  miss: scan_in hold shift SS: model +2.1 ps from flat
+  miss: scan_out hold shift SS: model +2.3 ps from flat
+  models: FAIL, 2 misses
+
+Every other row of the 80 (both modes, both corners) agrees within 2 ps, and func agrees within 1.9 ps. The two
+misses are hold in shift at SS, where the model is 0.1 and 0.3 ps over the bound on the optimistic side. A
+Liberty pin has one capacitance and no wire, so the top's driver sees a lumped load, and the flat block's first
+cells see the wire's shielding. We did not narrow this further.
+
+Abstract check
+--------------
+
+``make check-abstract`` printed::
+
+  size: 212.76 x 106.38 um, die 212.76 x 106.38 um: pass
+  signal pins: 666 in the LEF, 666 in the pin script (271 east, 20 north, 117 south, 258 west)
+  M1 obstruction outside the pins: full
+  supply VDD: 10 pin shapes on M9, 10 straps in the grid
+  abstract: PASS, 0 misses
+
+An abstract left from an older layout failed it with 470 misses, the first being its size (211.68 x 105.84 um).
+
+Failing runs on bad inputs
+--------------------------
+
+Each own check has a ``[[fault]]`` in ``signoff/fde_slice.toml`` that damages one built file, run with
+``signoff run signoff/fde_slice.toml --only faults -j 4 --out build/signoff/faults``:
+
+======================  ===============================================  =========================================
+Fault                   Damage                                           Line that the check prints
+======================  ===============================================  =========================================
+``slow_mem_clk_root``   200 fF more at the ``mem_clk`` port in the SPEF  ``clocks SS: FAIL``
+``late_lane``           100 fF more at ``rxa_data[3]`` in the SPEF       ``miss: SS rxa_data[3] rise``
+``moved_abstract_pin``  ``cap_in_data[0]`` moved 0.144 um in the LEF     ``miss: pin cap_in_data[0]: +0.144 um``
+                                                                         ``along the west edge ...``
+``raised_model_setup``  100 ps more setup on ``rxa_data[0]`` at SS       ``miss: rxa_lanes setup func SS``
+======================  ===============================================  =========================================
+
+Each command passed on a clean copy and failed on the damaged one, and the run ended in::
+
+  PASS  faults       4 of 4 items passed, 375 s
+
+The damaged runs printed, among their misses::
+
+  mem_clk insertion at registers, latest             660.3 ps  at most 340 ps   MISS
+  miss: SS rxa_data[3] rise: difference 186.9 to 194.3 ps, outside +/-50 ps
+  miss: pin cap_in_data[0]: +0.144 um along the west edge from the pin script
+  miss: rxa_lanes setup func SS: model -97.6 ps from flat
+
+The model fault runs ``make check-model MODEL_MODES=func``, because the full comparison fails on a clean copy
+(see above), and a fault must turn a passing check into a failing one.
+
+Open items
+----------
+
+- The model check fails on the two shift-mode hold rows above, so ``make signoff`` reports it as failed.
+- The integration notes still list only the two func views. The early views and the shift views, with the
+  ``-min`` and ``-max`` reading and the derate of 1, must be added there.
+- The timer cannot read back the SDF's conditional entries whose condition has an OR. Those arcs keep the delay
+  of the entry without a condition, which is the latest, so an early path through them can come out late.
