@@ -121,7 +121,8 @@ $$(STAMPS)/handoff-model-$(2)-$(3): $$(CHECK_DEF) $$(HANDOFF)/fde_slice.spef $$(
 
 $$(HANDOFF)/$(1).lib $$(HANDOFF)/$(1)_early.lib &: $$(STAMPS)/handoff-model-$(2)-$(3)
 	HANDOFF_DELAYS=$$(HANDOFF)/$(1).sdf CHECK_SDC=$$(HANDOFF)/model_$(2)_driven.sdc CHECK_MODE=$(2) \
-	  CHECK_LIBS="$$(CHECK_LIBS_$(3))" $$(HANDOFF_SESSION) > $$(HANDOFF)/model_$(2)_$(3).log 2>&1 || { tail -20 $$(HANDOFF)/model_$(2)_$(3).log; exit 1; }
+	  CHECK_LIBS="$$(CHECK_LIBS_$(3))" $$(HANDOFF_SESSION) > $$(HANDOFF)/model_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $$(HANDOFF)/model_$(2)_$(3).log; exit 1; }
 	HANDOFF_LIB=$$(HANDOFF)/$(1).lib HANDOFF_EARLY_LIB=$$(HANDOFF)/$(1)_early.lib HANDOFF_DELAYS=$$(HANDOFF)/$(1).sdf \
 	  CHECK_SDC=$$(HANDOFF)/model_$(2).sdc CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBS="$$(CHECK_LIBS_$(3))" \
 	  $$(HANDOFF_SESSION) >> $$(HANDOFF)/model_$(2)_$(3).log 2>&1 || { tail -20 $$(HANDOFF)/model_$(2)_$(3).log; exit 1; }

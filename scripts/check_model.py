@@ -36,8 +36,8 @@ def wrapper_verilog(liberty):
     cell = re.search(r'cell\s*\(\s*"?fde_slice"?\s*\)', text)
     if not cell:
         raise ReportError(f"{liberty}: no cell fde_slice")
-    widths = {name: (int(high), int(low)) for name, high, low in
-              re.findall(r'type\s*\(\s*"?(\w+)"?\s*\)\s*\{[^}]*?bit_from\s*:\s*(\d+)\s*;\s*bit_to\s*:\s*(\d+)\s*;', text)}
+    bus_types = r'type\s*\(\s*"?(\w+)"?\s*\)\s*\{[^}]*?bit_from\s*:\s*(\d+)\s*;\s*bit_to\s*:\s*(\d+)\s*;'
+    widths = {name: (int(high), int(low)) for name, high, low in re.findall(bus_types, text)}
     ports = []
     for name, kind, direction in re.findall(
             r'bus\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*bus_type\s*:\s*"?(\w+)"?\s*;\s*direction\s*:\s*(\w+)\s*;', text):
