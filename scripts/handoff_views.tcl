@@ -31,19 +31,13 @@ if {([wanted HANDOFF_DELAYS] || [wanted HANDOFF_LIB]) && [wanted CHECK_MODE] && 
   unset_case_analysis [get_ports scan_en]
 }
 
-# delays for the timing models, with the port drivers' slew
+# Delays for the timing models, with the port drivers' slew. The model keeps one clock-to-output delay,
+# the latest, which would hide hold misses at the top, so the early and late arrival at each output go
+# along too. They give the early view, which the top reads with -min.
 if {[wanted HANDOFF_DELAYS] && ![wanted HANDOFF_LIB]} {
   write_sdf -no_timestamp -digits 4 $::env(HANDOFF_DELAYS)
-}
 
-if {[wanted HANDOFF_LIB]} {
-  set scratch [file rootname $::env(HANDOFF_LIB)]
-  set here [file dirname [info script]]
-
-  # The model keeps one clock-to-output delay, the latest, which would hide hold misses at the top. The
-  # early and late arrival at each output, with this session's own delays and derates, give the early
-  # view, which the top reads with -min.
-  set arrivals [open $scratch.arrivals w]
+  set arrivals [open [file rootname $::env(HANDOFF_DELAYS)].arrivals w]
   foreach port [all_outputs] {
     foreach clock [all_clocks] {
       set source [get_full_name [lindex [get_property $clock sources] 0]]
@@ -56,6 +50,11 @@ if {[wanted HANDOFF_LIB]} {
     }
   }
   close $arrivals
+}
+
+if {[wanted HANDOFF_LIB]} {
+  set scratch [file rootname $::env(HANDOFF_LIB)]
+  set here [file dirname [info script]]
 
   # write_timing_model sets the derates aside, so the model would lose the block's own 5% OCV. We put
   # it into the delays instead: the min and max of the SDF are scaled by the early and late derates of
