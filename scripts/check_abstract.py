@@ -141,7 +141,7 @@ def read_pin_script(path):
     return pins
 
 
-# routed DEF: die and the supply straps
+# die and supply straps of the routed DEF
 def read_def(path, layer):
     """Die box in nm and {net: [rects]} of the special wiring of the supplies on one layer."""
     die = None

@@ -15,7 +15,7 @@ BOUND_PS = 2.0
 MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
 
-# port groups as the constraints set them: name, side of the path, ports
+# port groups as the constraints set them, each with the side of its paths
 GROUPS = [
     ("rxa_lanes", "from", "rxa_data[*] rxa_frame"),
     ("rxb_lanes", "from", "rxb_data[*] rxb_frame"),
