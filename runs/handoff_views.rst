@@ -2,7 +2,7 @@ Hand-off views and their checks
 ===============================
 
 ``make handoff`` builds the views of the routed slice from ``build/flow/final`` into ``build/handoff/``. The
-run recorded here read the layout of e31e7ac (DEF sha256 5e1e88d40af9) at commit 844087c. Two own checks
+run recorded here read the layout of e31e7ac (DEF sha256 5e1e88d40af9) at commit 18e1023. Two own checks
 judge the views in ``make signoff``: ``make check-abstract`` and ``make check-model``. Nothing built is
 committed except the per-lane record ``lanes_833735d.txt``, written by ``make lane-record``.
 
@@ -42,9 +42,10 @@ The first models, written as OpenSTA's ``write_timing_model`` gives them, disagr
    off by one insertion delay (215 to 234 ps). Their pins are now taken from a second model written with ideal
    clocks.
 3. The model keeps only the latest clock-to-output delay, so output hold was 15 ps optimistic at SS. The early
-   view moves each clock-to-output arc by the early less the late arrival that the timer finds at that output.
-   A first try that wrote the early view from an all-early SDF came out 5 to 7 ps late, because the model
-   takes the latest of the conditional arcs between two pins (the root clock muxes have nine each).
+   view moves each clock-to-output arc by the early less the late arrival that the timer finds at that output,
+   in the session with the port drivers. A first try that wrote the early view from an all-early SDF came out
+   5 to 7 ps late, because the model takes the latest of the conditional arcs between two pins (the root clock
+   muxes have nine each).
 4. ``set_load`` went into the SDF's delays and the model's output tables added it again (8 ps at SS), so the
    models are now written without the output loads. Leaving out ``set_driving_cell``, as the closing notes
    advise, also drops the driver's slew, which cost 3 to 6 ps. The SDF now comes from a session with the
@@ -65,26 +66,26 @@ Group             Check  Mode    Flat        First models       Final views
 ================  =====  ======  ==========  =================  ================
 rxa lanes         setup  func    190.2       +11.6              +1.2
 rxa lanes         hold   func    272.2       +14.4              +1.8
-out_*             hold   func    300.8       +14.9              +1.8
+out_*             hold   func    300.8       +14.9              -0.5
 cap_in_*          setup  func    532.3       +22.6              +1.5
-cap_out_*         hold   func    380.1       +15.7              +1.9
+cap_out_*         hold   func    380.1       +15.7              -0.8
 register inputs   setup  func    916.4       +214.9             -0.3
 register outputs  setup  func    762.0       -214.3             +0.7
 resets            setup  func    888.1       +234.3             -0.3
 scan_in           hold   shift   -171.4      no arc at the      +2.1 (miss)
-scan_out          hold   shift   381.3       chain ends         +2.3 (miss)
+scan_out          hold   shift   381.3       chain ends         +0.0
 ================  =====  ======  ==========  =================  ================
 
 The final run printed::
 
   miss: scan_in hold shift SS: model +2.1 ps from flat
-  miss: scan_out hold shift SS: model +2.3 ps from flat
-  models: FAIL, 2 misses
+  models func shift: FAIL, 1 misses
 
-Every other row of the 80 (both modes, both corners) agrees within 2 ps, and func agrees within 1.9 ps. The two
-misses are hold in shift at SS, where the model is 0.1 and 0.3 ps over the bound on the optimistic side. A
-Liberty pin has one capacitance and no wire, so the top's driver sees a lumped load, and the flat block's first
-cells see the wire's shielding. We did not narrow this further.
+Every other row of the 80 (both modes, both corners) agrees within 2 ps, and func agrees within 1.8 ps. Hold
+from the inputs is the largest residue everywhere (+1.2 to +2.1 ps, the model on the optimistic side). A
+Liberty pin has one capacitance and no wire, so the driver at the top sees the whole net as a lumped load,
+while in the flat block the wire shields part of it. We did not narrow this further, so scan_in hold in shift at
+SS stays 0.1 ps over the bound.
 
 Abstract check
 --------------
@@ -117,7 +118,7 @@ Fault                   Damage                                           Line th
 
 Each command passed on a clean copy and failed on the damaged one, and the run ended in::
 
-  PASS  faults       4 of 4 items passed, 375 s
+  PASS  faults       4 of 4 items passed, 338 s
 
 The damaged runs printed, among their misses::
 
@@ -132,7 +133,7 @@ The model fault runs ``make check-model MODEL_MODES=func``, because the full com
 Open items
 ----------
 
-- The model check fails on the two shift-mode hold rows above, so ``make signoff`` reports it as failed.
+- The model check fails on scan_in hold in shift at SS (+2.1 ps), so ``make signoff`` reports it as failed.
 - The integration notes still list only the two func views. The early views and the shift views, with the
   ``-min`` and ``-max`` reading and the derate of 1, must be added there.
 - The timer cannot read back the SDF's conditional entries whose condition has an OR. Those arcs keep the delay
