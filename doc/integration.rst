@@ -287,11 +287,15 @@ alone by its path.
      - abstract: outline, pins, obstructions on every metal layer, supply pins on M9
      - ``make build/handoff/fde_slice.lef``
    * - ``fde_slice_ss.lib``, ``fde_slice_ff.lib``
-     - timing models of functional mode at SS (0.63 V, 100 C) and FF, each from a session with only that corner
+     - late timing models of functional mode at SS (0.63 V, 100 C) and FF, each from a session with only that
+       corner and mode
      - ``make build/handoff/fde_slice_ss.lib``, and the same for ``_ff``
    * - ``fde_slice_shift_ss.lib``, ``fde_slice_shift_ff.lib``
-     - timing models of shift mode at SS and FF
+     - late timing models of shift mode at SS and FF
      - ``make build/handoff/fde_slice_shift_ss.lib``, and the same for ``_ff``
+   * - ``*_early.lib`` beside each of the four
+     - early view of the same model, for hold
+     - built with its late view
    * - ``fde_slice.v``
      - routed netlist with the SRAMs as macro instances, without fill, tap and decap cells
      - ``make build/handoff/fde_slice.v``
@@ -305,6 +309,10 @@ alone by its path.
      - per-lane data-to-clock arrival at the capture flops, at SS and FF
      - ``make build/handoff/fde_slice_lanes.txt``
 
-The Liberty views model the block from its ports and leave out the paths inside it. For flat timing, the chip reads
+The Liberty views model the block from its ports and leave out the paths inside it. The chip reads each late view
+with ``read_liberty -max`` and its early view with ``read_liberty -min``, and sets a derate of 1.0 on the block's
+cell, because both views already carry the block's own 5% OCV. The views count port delays from the clock at the
+block's pin, with the clock trees folded into the arcs. How they were written and how far they agree with the flat
+block is in the run record "Hand-off views and their checks". For flat timing, the chip reads
 the netlist and the SPEF instead. At each release the per-lane report is committed as ``runs/lanes_<commit>.txt``,
 named by the commit of the layout it measures.
