@@ -127,14 +127,27 @@ The damaged runs printed, among their misses::
   miss: pin cap_in_data[0]: +0.144 um along the west edge from the pin script
   miss: rxa_lanes setup func SS: model -97.6 ps from flat
 
-The model fault runs ``make check-model MODEL_MODES=func``, because the full comparison fails on a clean copy
-(see above), and a fault must turn a passing check into a failing one.
+The model fault first ran ``make check-model MODEL_MODES=func``, because the full comparison failed on a clean
+copy of the e31e7ac layout (see above). On the layout of b584f9a the full comparison passes, so the fault now runs
+the whole check.
+
+Layout of b584f9a
+-----------------
+
+The layout with the scan chains in tree order and the receive lanes re-centred (runs "Scan-link hold" and "Receive
+lanes on the routed database") was built at b584f9a, and its views at 16efcb6. There the abstract check passed with
+0 misses, and the model check passed all 80 rows (``models func shift: PASS, 0 misses``). The largest differences
+were hold from the inputs at SS, model less flat::
+
+  rxa_lanes  hold   func   SS          265.9      267.7        +1.7  pass
+  rxb_lanes  hold   func   SS          265.2      266.9        +1.7  pass
+  scan_in    hold   shift  SS         -155.8     -154.0        +1.8  pass
 
 Open items
 ----------
 
-- The model check fails on scan_in hold in shift at SS (+2.1 ps), so ``make signoff`` reports it as failed.
-- The integration notes still list only the two func views. The early views and the shift views, with the
-  ``-min`` and ``-max`` reading and the derate of 1, must be added there.
+- Hold from the inputs stays the largest residue, with the model 1 to 2 ps on the optimistic side, and on the
+  e31e7ac layout scan_in hold in shift at SS was 0.1 ps over the bound. The cause was not narrowed further, so the
+  margin to the 2 ps bound is small.
 - The timer cannot read back the SDF's conditional entries whose condition has an OR. Those arcs keep the delay
   of the entry without a condition, which is the latest, so an early path through them can come out late.

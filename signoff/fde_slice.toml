@@ -141,6 +141,6 @@ needs = ["build/flow/final/fde_slice.def", "build/handoff/fde_slice.lef"]
 [[fault]]
 name = "raised_model_setup"
 build = "python3 tests/faults/model_arc.py build/handoff/fde_slice_ss.lib rxa_data[0] 100"
-command = "make check-model MODEL_MODES=func"
+command = "make check-model"
 says = "miss: rxa_lanes setup func SS"
 needs = ["build/flow/final/fde_slice.def", "build/handoff/fde_slice.spef"]
