@@ -2,9 +2,9 @@ Hand-off views and their checks
 ===============================
 
 ``make handoff`` builds the views of the routed slice from ``build/flow/final`` into ``build/handoff/``. The
-run recorded here read the layout of e31e7ac (DEF sha256 5e1e88d40af9) at commit 18e1023. Two own checks
+run recorded here read the layout of e31e7ac (DEF sha256 5e1e88d40af9) at commit 7a87fb7. Two own checks
 judge the views in ``make signoff``: ``make check-abstract`` and ``make check-model``. Nothing built is
-committed except the per-lane record ``lanes_833735d.txt``, written by ``make lane-record``.
+committed except the per-lane record of a release, ``runs/lanes_<commit>.txt``, written by ``make lane-record``.
 
 Views
 -----
