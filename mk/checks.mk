@@ -47,8 +47,11 @@ $(HANDOFF)/fde_slice.spef: $(STAMPS)/handoff-spef
 	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/extract_parasitics.tcl \
 	  > $(CHECKS)/raw/extract.log 2>&1 || { tail -20 $(CHECKS)/raw/extract.log; rm -f $@; exit 1; }
 
+# The clock and lane reports read the routed design and parasitics as they are built, like the checks of
+# the hand-off views below, so that a damaged file is judged as it is and nothing is rebuilt around it.
+
 # insertion, skew and port-register band of every clock at one corner, both modes
-check-clocks: $(CHECK_DEF) $(CHECK_SPEF) scripts/clock_report.py scripts/clock_report.tcl $(CHECK_SCRIPTS)
+check-clocks: scripts/clock_report.py scripts/clock_report.tcl $(CHECK_SCRIPTS)
 	$(PYTHON) scripts/clock_report.py --corner $(CORNER) --liberty $(CHECK_LIBS_$(CORNER)) $(CHECK_DESIGN) \
 	  --sdc func=constraints/func.sdc shift=constraints/shift.sdc --report $(CHECKS)/clocks_$(CORNER).txt
 
@@ -57,7 +60,7 @@ LANE_REPORT = $(PYTHON) scripts/lane_report.py --corners SS FF --liberty-ss $(CH
   --liberty-ff $(CHECK_LIBS_FF) --sdc constraints/func.sdc $(CHECK_DESIGN) --report $(CHECKS)/lanes.txt
 LANE_SCRIPTS := scripts/lane_report.py scripts/lane_report.tcl $(CHECK_SCRIPTS)
 
-lane-report: $(CHECK_DEF) $(CHECK_SPEF) $(LANE_SCRIPTS)
+lane-report: $(LANE_SCRIPTS)
 	$(LANE_REPORT)
 
 # hand-off views of the routed design
