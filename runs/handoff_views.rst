@@ -120,6 +120,13 @@ Each command passed on a clean copy and failed on the damaged one, and the run e
 
   PASS  faults       4 of 4 items passed, 338 s
 
+The clock and lane faults first remade the layout in the fault copies, which lack the flow's databases, because
+both reports named the routed DEF and the SPEF as prerequisites. Since 19c849f they read the built files as they
+are, and the faults check at 19c849f, with the five design and scan faults of the record "Surviving mutants",
+ended in::
+
+  PASS  faults       9 of 9 items passed, 285 s
+
 The damaged runs printed, among their misses::
 
   mem_clk insertion at registers, latest             660.3 ps  at most 340 ps   MISS
