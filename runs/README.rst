@@ -162,7 +162,6 @@ whose record gave the area another way shows "not kept".
      - 0
      - 8,890
      - `Scan-link hold <scan_hold.rst>`_
-
    * - faults-bc68185
      - bc68185
      - faults check, five planted faults
@@ -173,6 +172,36 @@ whose record gave the area another way shows "not kept".
      - n/a
      - n/a
      - `Surviving mutants <mutants.rst>`_
+   * - signoff-b584f9a
+     - b584f9a
+     - whole sign-off, recorded
+     - +45.3
+     - 0
+     - +13.9
+     - 34 edges (adjusted)
+     - 0
+     - 8,890
+     - `Release 1.0 <release_1.0.rst>`_
+   * - handoff-views
+     - 19c849f
+     - hand-off views, abstract and model checks, faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Hand-off views and their checks <handoff_views.rst>`_
+   * - release-1.0
+     - ec576a1
+     - whole sign-off with --release, clean checkout
+     - +45.3
+     - 0
+     - +13.9
+     - 34 edges (adjusted)
+     - 0
+     - 8,890
+     - `Release 1.0 <release_1.0.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
