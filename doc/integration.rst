@@ -315,4 +315,5 @@ cell, because both views already carry the block's own 5% OCV. The views count p
 block's pin, with the clock trees folded into the arcs. How they were written and how far they agree with the flat
 block is in the run record "Hand-off views and their checks". For flat timing, the chip reads
 the netlist and the SPEF instead. At each release the per-lane report is committed as ``runs/lanes_<commit>.txt``,
-named by the commit of the layout it measures.
+named by the commit of the layout it measures. For release 1.0 it is `runs/lanes_ec576a1.txt
+<../runs/lanes_ec576a1.txt>`_, which gives every lane's data-to-clock arrival at SS and FF.
