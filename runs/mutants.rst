@@ -383,9 +383,29 @@ cycle with either clock. The bench therefore keeps its own drive time, and the f
      - 16 of 16 pass
      - 16 of 16 pass
 
-Two points stay open. A tester working to the shift constraints would not see the mutant at ``scan_out``. At
-that timing it shows only as ``scan_in`` changing 0 to 2 ns after the rising edge that now captures the chain's
-first flop, which is a hold check in shift mode on the damaged netlist, and we did not run it. The tester must also
-expect a bit on chains 14 and 15 one cycle sooner than on the others, since their first flops take it at the falling
-edge of the cycle in which it was driven. The interface specification (section Ports, row ``scan_in``) now numbers
-the chains as the stitched record does: ``mem_clk`` on 12 and 13, ``rxa_clk`` on 14 and ``rxb_clk`` on 15.
+A tester working to the shift constraints would therefore not see the mutant at ``scan_out``. We also timed the
+damaged netlist in shift mode at FF, to see whether the new capture edge of the chain's first flop breaks hold
+against ``scan_in``. The damaged copy came from ``tests/faults/invert_rxb_scan_clock.py --out``, and it was timed
+by hand in OpenSTA at commit 5c58cca with the kit's FF views, the hand-off SPEF of the release layout and
+``constraints/shift.sdc`` read with the tree built. The minimum-delay path from ``scan_in[15]`` meets on both
+netlists:
+
+======================  =================================  ==========  ==========
+Netlist                 Path                               Clock at    Hold slack
+                                                           first flop
+======================  =================================  ==========  ==========
+routed                  ``scan_in[15]`` to                 5,122.8     +5,032.5
+                        ``u_rx_b.fall_capture[5]`` SI
+routed, mutant 26       the same, captured at the rising   88.7        +65.8
+                        edge through the new inverter
+======================  =================================  ==========  ==========
+
+The input budget counts from the mean arrival of ``scan_clk`` at the registers (130 ps at FF), and the first flop's
+clock now arrives 89 ps after the edge, so hold still holds. At the constraints' timing the mutant changes nothing
+that simulation or timing can see at the ports in shift mode. Scan capture with a tester's pulse was not examined.
+The fault entry stays, and the shift simulation catches it through its own drive time.
+
+The tester must also expect a bit on chains 14 and 15 one cycle sooner than on the others, since their first flops
+take it at the falling edge of the cycle in which it was driven. The interface specification (section Ports, row
+``scan_in``) now numbers the chains as the stitched record does: ``mem_clk`` on 12 and 13, ``rxa_clk`` on 14 and
+``rxb_clk`` on 15.
