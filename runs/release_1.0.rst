@@ -74,7 +74,8 @@ What the run did not cover
 
 - The register proof left 923 of 35,503 compare points, mostly products, to 20,000 random cycles.
 - The DRC deck ran on 49 of the die's 242 windows, and 28,368 markers in 13 rules that stock blocks break as well
-  were not judged. The SRAMs are black boxes in DRC and LVS, and their power rests on their views.
+  were not judged. Twelve more draws on the same layout brought the windows checked to at least 186, all clean
+  (run record "Review draws"). The SRAMs are black boxes in DRC and LVS, and their power rests on their views.
 - The mutant draw is the default one: 86.7% over all modules and 70.0% in control logic, exactly at that bar.
 - Equivalence and the register proof compare with ``scan_en`` and ``scan_mode`` low. Scan is checked by our own
   shift simulation, on the routed netlist.

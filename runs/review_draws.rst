@@ -22,6 +22,39 @@ seed 4     49        0            30,311
 ``scripts/drc_windows.py`` places each window by its shapes and counts at least 138 distinct windows over the five
 draws, about 57% of the die, all without a violation. The rest of the die has not been checked by the deck.
 
+Release layout
+--------------
+
+The release layout (commit ec576a1, identical to the one built at b584f9a) differs from that of e31e7ac in its hold
+buffers and ten Vt swaps, so we drew the DRC deck again on it, with seeds 1 to 12 at commit e001ea6 (``signoff run
+signoff/fde_slice.toml --only drc --seed N -j 3 --out build/signoff/drc_seedN``, four at a time). Every draw
+passed, with 0 violations:
+
+=========  ========  ===========  ==================
+Draw       Windows   Violations   Stock markers
+=========  ========  ===========  ==================
+default    49        0            28,368
+seed 1     49        0            28,865
+seed 2     49        0            27,793
+seed 3     49        0            29,867
+seed 4     49        0            30,707
+seed 5     49        0            28,976
+seed 6     49        0            29,630
+seed 7     49        0            29,927
+seed 8     49        0            28,007
+seed 9     49        0            28,276
+seed 10    49        0            29,740
+seed 11    49        0            29,326
+seed 12    49        0            27,924
+=========  ========  ===========  ==================
+
+The default draw is that of the release run. ``scripts/drc_windows.py`` counts at least 186 distinct windows over
+the thirteen draws, about 77% of the die::
+
+  distinct places over all runs: at least 186
+
+The other 56 or so windows of the release layout have not been checked by the deck.
+
 Mutants
 -------
 
