@@ -202,6 +202,16 @@ whose record gave the area another way shows "not kept".
      - 0
      - 8,890
      - `Release 1.0 <release_1.0.rst>`_
+   * - review-draws-release
+     - e001ea6
+     - DRC, twelve more seeds on the release layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `Review draws <review_draws.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
