@@ -205,7 +205,8 @@ Registers
 =========
 
 Addresses are word addresses. Reading an unlisted address returns 0, and a write to one is ignored. Both complete
-the handshake. Bits not listed in a register read as 0 and ignore writes. The tables are not reset, since a core
+the handshake. This table is release 1.1's. Release 1.0 has no saturation status, so there ``STATUS`` bits 8 and 9
+read 0 and 0x00D is unlisted. Bits not listed in a register read as 0 and ignore writes. The tables are not reset, since a core
 reset keeps the SRAM contents, and they hold no defined data after power-up.
 
 .. list-table::
@@ -226,7 +227,8 @@ reset keeps the SRAM contents, and they hold no defined data after power-up.
      - ``STATUS``
      - R, W1C
      - 0x00000000
-     - [0] busy, [1] lock_a, [2] lock_b, [3] overflow_a, [4] overflow_b, [5] table_error, [6] record_error, [7] paired
+     - [0] busy, [1] lock_a, [2] lock_b, [3] overflow_a, [4] overflow_b, [5] table_error, [6] record_error, [7] paired,
+       [8] spectrum_clip, [9] output_clip
    * - 0x002
      - ``PILOT``
      - RW
@@ -273,6 +275,12 @@ reset keeps the SRAM contents, and they hold no defined data after power-up.
      - R
      - 0x00000000
      - [15:0] blocks started in the current or last record, modulo 2^16
+   * - 0x00D
+     - ``CLIP_COUNT``
+     - R
+     - 0x00000000
+     - [15:0] kept output samples at the limit, [31:16] blocks with at least one, both in the current or last record
+       and stopping at 0xFFFF
    * - 0x00F
      - ``ID``
      - R
@@ -298,10 +306,10 @@ Control
 -------
 
 Writing 1 to ``CTRL.run`` while ``busy`` is 0 starts a record. It clears ``PHASE``, ``SLOPE``, ``BLOCK_COUNT``,
-``PAIR_OFFSET``, ``FIRST_FRAME`` and ``paired``, and arms both deframers. It leaves the sticky bits alone. Writing 0
+``CLIP_COUNT``, ``PAIR_OFFSET``, ``FIRST_FRAME`` and ``paired``, and arms both deframers. It leaves the sticky bits alone. Writing 0
 stops the record. ``CTRL.run`` reads 1 from an accepted start until the record ends, by a stop or by a
 ``record_error``. ``PHASE`` and ``SLOPE`` keep their last values after the record, and ``PAIR_OFFSET``,
-``FIRST_FRAME`` and ``BLOCK_COUNT`` describe the last record until the next start.
+``FIRST_FRAME``, ``BLOCK_COUNT`` and ``CLIP_COUNT`` describe the last record until the next start.
 
 ``PILOT``, ``SPAN_INV``, ``LOOP`` and ``DELAY_LIMIT`` can be written at any time and read back at once. The engine
 uses them while it runs, so software changes them only while ``busy`` is 0, and the output of a record in which they
@@ -345,9 +353,64 @@ Status
      - paired
      - live
      - the current or last record is paired, so ``PAIR_OFFSET`` and ``FIRST_FRAME`` are valid. Cleared by a start.
+   * - 8
+     - spectrum_clip
+     - sticky
+     - a bin of a record block reached the limit of the word in the blender, see Saturation status
+   * - 9
+     - output_clip
+     - sticky
+     - a value of a record block reached the limit in the inverse FFT ahead of its last butterfly, or a kept output
+       sample reached the limit of the output range, see Saturation status
 
-Writing 1 to bits 3 to 6 clears them, and writing 0 leaves them. Writes to bits 0 to 2 and 7 are ignored. Every
+Writing 1 to bits 3 to 6, 8 or 9 clears them, and writing 0 leaves them. Writes to bits 0 to 2 and 7 are ignored. Every
 sticky bit and every live bit is 0 after a core reset. A read returns all bits as they stood in one core cycle.
+
+Saturation status
+-----------------
+
+The calibration and the weights can add gain (up to almost 2.0 each), and the two bands can add in phase, so the
+blender and the inverse FFT saturate by design. ``spectrum_clip``, ``output_clip`` and ``CLIP_COUNT`` tell software
+that a record clipped and roughly how much, so that it can lower the calibration gain.
+
+The limit of the word is +1023 or -1024 at ``WORD_BITS`` = 11, in the real or the imaginary part. The limit of the
+output range is the two values of ``out_sample`` that those map to, +2046 and -2048. A value exactly at the limit
+counts as a clip, whether a saturation made it or the arithmetic landed there. The values that are looked at are
+these, each in both parts and in every slot of a record block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bit
+     - Values at the limit that set it
+   * - spectrum_clip
+     - the low and the high band's calibration products ``Lc`` and ``Hc``, the weighted products ``WL*Lc`` and
+       ``WH*Hc``, the rotated high band, and the blender's output, which is the two-band sum, doubled for bins 1 to
+       127
+   * - output_clip
+     - the output of every twiddle stage and every butterfly of the inverse FFT ahead of its last butterfly (ten
+       stages, from the first butterfly of spans 1 and 2 to the twiddle and butterfly of span 64), and every kept
+       output sample, positions 64 to 255 of the last butterfly's real part
+
+The last butterfly's imaginary part is never kept, and neither are its positions 0 to 63, so a limit there is not
+reported. For example, a full-scale square wave with unit calibration and weights drives the last butterfly's
+imaginary part to the limit while every kept sample is exact, and sets neither bit. An element (820, 820) turned by
+45 degrees in a twiddle stage reaches +1023 there, with no butterfly at the limit, and sets ``output_clip``.
+
+``CLIP_COUNT[15:0]`` counts the kept samples at the limit of the output range, and ``CLIP_COUNT[31:16]`` the blocks
+with at least one such sample. A block is counted with its first such sample. Each count stops at 0xFFFF. Both
+counts belong to the current or last record: an accepted start clears them and leaves the sticky bits alone. The
+two flush blocks that end a record are neither counted nor looked at, so they never set a bit.
+
+Every value of a block has been looked at by the time the block's last kept sample (m = 191) drives
+``out_sample``. A sample at the limit is counted, and a bit is set for a block, within 8 ``core_clk`` cycles after
+that: a read whose access is sampled later returns it. Every event of a record therefore shows before ``busy``
+falls. As for every register, a read of ``STATUS`` or ``CLIP_COUNT`` returns all bits as they stood in one core
+cycle.
+
+For example, a record of 10 blocks in which block 3 has 5 kept samples at +2046 and block 7 has one at -2048 ends
+with ``CLIP_COUNT`` = 0x00020006 and ``output_clip`` set.
 
 Tables
 ------
@@ -411,9 +474,16 @@ Where requests meet
        refused as above or performed. ``table_error`` is set exactly when it had no effect. Software reads
        ``busy`` = 0 before it touches a table.
    * - sticky bit set in the cycle of its W1C write
-     - The bit stays set.
+     - The bit stays set. This holds for ``spectrum_clip`` and ``output_clip`` as for the others.
    * - status event in the cycle a read samples ``STATUS``
      - The order is free. The read shows the event or not, and the next read shows it.
+   * - clipped sample in the cycle a read samples ``CLIP_COUNT``
+     - The order is free. The read shows both counts before the sample or both after it, never one of each.
+   * - start while a record's clip events are in flight
+     - Cannot occur, because a start is accepted only with ``busy`` 0 and every event of a record shows before
+       ``busy`` falls. The start clears ``CLIP_COUNT`` and leaves ``spectrum_clip`` and ``output_clip``.
+   * - clip in a flush block
+     - Not reported, and not counted.
    * - ``PHASE`` and ``SLOPE`` read during a record
      - Each read is consistent, but two reads can fall either side of an update. The pair is consistent once
        ``busy`` is 0.
@@ -441,7 +511,8 @@ Where requests meet
    * - stop while idle or flushing
      - No effect.
    * - rx reset or loss of lock while a record is armed, including a start while a band's rx reset is held
-     - ``record_error`` is set, ``CTRL.run`` reads 0, and the record ends as for a stop.
+     - ``record_error`` is set, ``CTRL.run`` reads 0, and the record ends as for a stop. The blocks that complete
+       are looked at and counted, and the saturation status is otherwise left as it was.
    * - core reset during a record
      - The record ends without a flush, samples in flight are lost, and ``out_valid`` is low from the third
        ``core_clk`` edge.
@@ -464,13 +535,14 @@ Counting rising edges of the domain's clock after the reset pin changes, with ed
      - After release
    * - ``core_rst_n``
      - ``out_valid``, ``out_block_start`` and ``reg_ack`` are low, any access is aborted, and both FIFOs flush.
+       ``spectrum_clip``, ``output_clip`` and ``CLIP_COUNT`` are 0, and a clip of a block in flight is lost.
      - Edges 1 and 2 still reset the logic. ``reg_req`` must be low through edge 2, and a request rising after it is
        executed. ``out_valid`` stays low until a new record produces output.
    * - ``rxa_rst_n``, ``rxb_rst_n``
      - The band's lanes are dropped and its FIFO flushes on both sides.
      - The receiver leaves reset at edge 3, and its FIFO accepts words once the write side has left its flush, at
        most 4 ``core_clk`` cycles plus 4 rx clock cycles after the release. The band is used again only after a
-       new start and four good frames.
+       new start and four good frames. ``spectrum_clip``, ``output_clip`` and ``CLIP_COUNT`` are not reset.
    * - ``mem_rst_n``
      - ``cap_out_valid`` is low and ``cap_in_valid`` is ignored.
      - A word presented at edge 1 or 2 is dropped. A word presented at edge 3 is accepted and drives ``cap_out_*``
