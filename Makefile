@@ -14,6 +14,8 @@ include mk/stamps.mk
 include tools/flow.mk
 include tools/sim.mk
 include mk/checks.mk
+include mk/eco.mk
+include tools/eco_synth.mk
 
 # reference model and the bench's vectors
 cases:
