@@ -58,7 +58,7 @@ early: $(FLOW_PLACED_DEF) sram-views
 # SLVT share, utilization and outline of the placed design
 CELLS_DEF ?= $(FLOW_PLACED_DEF)
 check-cells: $(CELLS_DEF)
-	$(PYTHON) scripts/check_cells.py --def $(CELLS_DEF) --lef $(FLOORPLAN_LEFS) --report build/checks/cells.txt
+	$(PYTHON) scripts/check_cells.py --def $(CELLS_DEF) --lef $(FLOORPLAN_LEFS) --report $(CHECKS)/cells.txt
 
 # layout picture for the README, from the final DEF
 picture: build/flow/final/fde_slice.def scripts/layout_picture.tcl

@@ -13,13 +13,25 @@ CORNER ?= SS
 MAKEOVERRIDES := $(filter-out CORNER=%,$(MAKEOVERRIDES))
 unexport CORNER
 
-.PHONY: check-clocks lane-report lane-record handoff check-abstract check-model signoff
+.PHONY: check-clocks lane-report lane-record handoff check-abstract check-model check-lef signoff
+
+# Release whose routed design the checks and the hand-off views read. Release 1.1 is the ECO on release 1.0's
+# routed database, and both are built from this checkout.
+RELEASE ?= 1.1
+RELEASE_DEF_1.0 := build/flow/final/fde_slice.def
+RELEASE_DEF_1.1 := build/eco1/final/fde_slice.def
+RELEASE_CHAINS_1.0 := build/flow/scan_chains.tsv
+RELEASE_CHAINS_1.1 := build/eco1/final/scan_chains.tsv
+ifeq ($(RELEASE_DEF_$(RELEASE)),)
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
 
 # routed design and the kit's views
-CHECK_DEF ?= build/flow/final/fde_slice.def
+CHECK_DEF ?= $(RELEASE_DEF_$(RELEASE))
 CHECK_GDS ?= $(dir $(CHECK_DEF))fde_slice.gds
-CHECKS := build/checks
-HANDOFF := build/handoff
+CHECKS ?= build/checks/$(RELEASE)
+HANDOFF ?= build/handoff/$(RELEASE)
+HANDOFF_STAMP := $(STAMPS)/handoff-$(RELEASE)
 CHECK_SPEF ?= $(HANDOFF)/fde_slice.spef
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_SRAMS := fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x64 fakeram7_64x28
@@ -37,11 +49,11 @@ CHECK_DESIGN = --def $(CHECK_DEF) --lef $(CHECK_LEFS) --spef "$(CHECK_SPEF)" --r
   --work $(CHECKS)/raw --openroad $(OPENROAD) --threads $(CHECK_THREADS)
 
 # parasitics of the routed design, one set for every corner in ASAP7
-$(STAMPS)/handoff-spef: $(CHECK_DEF) FORCE
+$(HANDOFF_STAMP)-spef: $(CHECK_DEF) FORCE
 	+@$(STAMP) $@ --target $(HANDOFF)/fde_slice.spef --text "$(OPENROAD)" \
 	  $(CHECK_DEF) scripts/extract_parasitics.tcl $(CHECK_LEFS) $(CHECK_KIT)/rcx_patterns.rules
 
-$(HANDOFF)/fde_slice.spef: $(STAMPS)/handoff-spef
+$(HANDOFF)/fde_slice.spef: $(HANDOFF_STAMP)-spef
 	mkdir -p $(@D) $(CHECKS)/raw
 	CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_RC_RULES=$(CHECK_KIT)/rcx_patterns.rules CHECK_SPEF=$@ \
 	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/extract_parasitics.tcl \
@@ -74,30 +86,30 @@ HANDOFF_SESSION = CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_SPEF=$
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	ls -l $^
 
-$(STAMPS)/handoff-gds: $(CHECK_DEF) FORCE
+$(HANDOFF_STAMP)-gds: $(CHECK_DEF) FORCE
 	+@$(STAMP) $@ --target $(HANDOFF)/fde_slice.gds $(CHECK_DEF) $(CHECK_GDS)
 
-$(HANDOFF)/fde_slice.gds: $(STAMPS)/handoff-gds
+$(HANDOFF)/fde_slice.gds: $(HANDOFF_STAMP)-gds
 	mkdir -p $(@D)
 	cp $(CHECK_GDS) $@
 
 # layout views and the functional SDC, whose port budgets name their reference registers once the tree is built
-$(STAMPS)/handoff-views: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef FORCE
+$(HANDOFF_STAMP)-views: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef FORCE
 	+@$(STAMP) $@ $(foreach view,fde_slice.lef fde_slice.v fde_slice_func.sdc,--target $(HANDOFF)/$(view)) \
 	  --text "$(OPENROAD)" $(CHECK_DEF) $(HANDOFF)/fde_slice.spef constraints/func.sdc scripts/handoff_views.tcl \
 	  scripts/load_design.tcl $(CHECK_LEFS) $(CHECK_LIBS_SS)
 
-$(HANDOFF)/fde_slice.lef $(HANDOFF)/fde_slice.v $(HANDOFF)/fde_slice_func.sdc &: $(STAMPS)/handoff-views
+$(HANDOFF)/fde_slice.lef $(HANDOFF)/fde_slice.v $(HANDOFF)/fde_slice_func.sdc &: $(HANDOFF_STAMP)-views
 	HANDOFF_LEF=$(HANDOFF)/fde_slice.lef HANDOFF_VERILOG=$(HANDOFF)/fde_slice.v \
 	  HANDOFF_SDC=$(HANDOFF)/fde_slice_func.sdc CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(CHECK_LIBS_SS)" \
 	  CHECK_REFERENCE_PINS=1 $(HANDOFF_SESSION) > $(HANDOFF)/views.log 2>&1 || { tail -20 $(HANDOFF)/views.log; exit 1; }
 
-$(STAMPS)/handoff-shift: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef FORCE
+$(HANDOFF_STAMP)-shift: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef FORCE
 	+@$(STAMP) $@ --target $(HANDOFF)/fde_slice_shift.sdc --text "$(OPENROAD)" \
 	  $(CHECK_DEF) $(HANDOFF)/fde_slice.spef constraints/shift.sdc scripts/handoff_views.tcl scripts/load_design.tcl \
 	  $(CHECK_LEFS) $(CHECK_LIBS_SS)
 
-$(HANDOFF)/fde_slice_shift.sdc: $(STAMPS)/handoff-shift
+$(HANDOFF)/fde_slice_shift.sdc: $(HANDOFF_STAMP)-shift
 	HANDOFF_SDC=$@ CHECK_SDC=constraints/shift.sdc CHECK_LIBS="$(CHECK_LIBS_SS)" CHECK_REFERENCE_PINS=1 \
 	  $(HANDOFF_SESSION) > $(HANDOFF)/shift.log 2>&1 || { tail -20 $(HANDOFF)/shift.log; exit 1; }
 
@@ -105,24 +117,24 @@ $(HANDOFF)/fde_slice_shift.sdc: $(STAMPS)/handoff-shift
 # an SDF with the drivers of the constraints, so that the first cells see their slew. The second reads
 # it back and writes the model without the drivers, which would otherwise add the clock port's driver
 # to every arc. Both leave out the output loads, which the model's output tables add again.
-$(STAMPS)/handoff-model-sdc-func $(STAMPS)/handoff-model-sdc-shift: $(STAMPS)/handoff-model-sdc-%: FORCE
+$(HANDOFF_STAMP)-model-sdc-func $(HANDOFF_STAMP)-model-sdc-shift: $(HANDOFF_STAMP)-model-sdc-%: FORCE
 	+@$(STAMP) $@ --target $(HANDOFF)/model_$*.sdc --target $(HANDOFF)/model_$*_driven.sdc \
 	  --text "^set_load ^set_driving_cell" constraints/$*.sdc
 
-$(HANDOFF)/model_func.sdc $(HANDOFF)/model_shift.sdc: $(HANDOFF)/model_%.sdc: $(STAMPS)/handoff-model-sdc-%
+$(HANDOFF)/model_func.sdc $(HANDOFF)/model_shift.sdc: $(HANDOFF)/model_%.sdc: $(HANDOFF_STAMP)-model-sdc-%
 	mkdir -p $(@D)
 	grep -v "^set_load" constraints/$*.sdc > $(HANDOFF)/model_$*_driven.sdc
 	grep -v "^set_driving_cell" $(HANDOFF)/model_$*_driven.sdc > $@
 
 # $(1) view, $(2) mode, $(3) corner; the late view goes with -max and the early one with -min
 define model_rules
-$$(STAMPS)/handoff-model-$(2)-$(3): $$(CHECK_DEF) $$(HANDOFF)/fde_slice.spef $$(HANDOFF)/model_$(2).sdc FORCE
+$$(HANDOFF_STAMP)-model-$(2)-$(3): $$(CHECK_DEF) $$(HANDOFF)/fde_slice.spef $$(HANDOFF)/model_$(2).sdc FORCE
 	+@$$(STAMP) $$@ --target $$(HANDOFF)/$(1).lib --target $$(HANDOFF)/$(1)_early.lib \
 	  --text "$$(OPENROAD) $(2) $(3)" $$(CHECK_DEF) $$(HANDOFF)/fde_slice.spef $$(HANDOFF)/model_$(2).sdc \
 	  $$(HANDOFF)/model_$(2)_driven.sdc scripts/handoff_views.tcl scripts/derate_sdf.py scripts/merge_models.py \
 	  scripts/early_view.py scripts/load_design.tcl $$(CHECK_LEFS) $$(CHECK_LIBS_$(3))
 
-$$(HANDOFF)/$(1).lib $$(HANDOFF)/$(1)_early.lib &: $$(STAMPS)/handoff-model-$(2)-$(3)
+$$(HANDOFF)/$(1).lib $$(HANDOFF)/$(1)_early.lib &: $$(HANDOFF_STAMP)-model-$(2)-$(3)
 	HANDOFF_DELAYS=$$(HANDOFF)/$(1).sdf CHECK_SDC=$$(HANDOFF)/model_$(2)_driven.sdc CHECK_MODE=$(2) \
 	  CHECK_LIBS="$$(CHECK_LIBS_$(3))" $$(HANDOFF_SESSION) > $$(HANDOFF)/model_$(2)_$(3).log 2>&1 \
 	  || { tail -20 $$(HANDOFF)/model_$(2)_$(3).log; exit 1; }
@@ -138,11 +150,11 @@ $(eval $(call model_rules,fde_slice_shift_ss,shift,SS))
 $(eval $(call model_rules,fde_slice_shift_ff,shift,FF))
 
 # The lane report goes along whatever its verdict; only a report that could not be made stops the hand-off.
-$(STAMPS)/handoff-lanes: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef FORCE
+$(HANDOFF_STAMP)-lanes: $(CHECK_DEF) $(HANDOFF)/fde_slice.spef FORCE
 	+@$(STAMP) $@ --target $(HANDOFF)/fde_slice_lanes.txt --text "$(OPENROAD)" \
 	  $(CHECK_DEF) $(CHECK_SPEF) constraints/func.sdc $(LANE_SCRIPTS) $(CHECK_LEFS) $(CHECK_LIBS_SS) $(CHECK_LIBS_FF)
 
-$(HANDOFF)/fde_slice_lanes.txt: $(STAMPS)/handoff-lanes
+$(HANDOFF)/fde_slice_lanes.txt: $(HANDOFF_STAMP)-lanes
 	$(LANE_REPORT) > /dev/null || grep -q "^lanes SS FF: FAIL, [0-9]* misses$$" $(CHECKS)/lanes.txt
 	cp $(CHECKS)/lanes.txt $@
 
@@ -176,31 +188,57 @@ lane-record: $(CHECK_DEF) $(CHECK_SPEF) $(LANE_SCRIPTS)
 	  echo; cat $(CHECKS)/lanes.txt; } > $$record; \
 	echo "wrote $$record"
 
-# The whole sign-off run and every own check on a fresh layout. Each check runs even after another has
-# failed, so that the summary shows them all.
-SIGNOFF_STEPS := check-cells:final check-floorplan scan-shift x-check check-clocks:SS check-clocks:FF lane-report \
+# The whole sign-off of both releases and every own check on each layout: release 1.0's routed database,
+# then the ECO on it. Each check runs even after another has failed, so that the summary shows them all.
+SIGNOFF_STEPS := check-cells check-floorplan scan-shift x-check check-clocks:SS check-clocks:FF lane-report \
   check-abstract check-model
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+HANDOFF_JOBS ?= 2
+
+RELEASE_CONFIG_1.0 := signoff/fde_slice.toml
+RELEASE_CONFIG_1.1 := signoff/fde_slice_eco1.toml
+RELEASE_STEPS_1.0 := $(SIGNOFF_STEPS)
+RELEASE_STEPS_1.1 := $(SIGNOFF_STEPS) check-lef
+RELEASE_SETTINGS_1.0 := CELLS_DEF=build/flow/final/fde_slice.def FLOORPLAN_CHECK_DEF=build/flow/final/fde_slice.def \
+  SIM_SCAN_NETLIST=build/flow/final/fde_slice.v SIM_SCAN_CHAINS=$(RELEASE_CHAINS_1.0) SIM_CHECKS=build/checks/1.0 \
+  X_CHECK_NETLISTS="synth:build/flow/synth/fde_slice.v placed:build/flow/fde_slice.placed.v"
+RELEASE_SETTINGS_1.1 := CELLS_DEF=build/eco1/final/fde_slice.def FLOORPLAN_CHECK_DEF=build/eco1/final/fde_slice.def \
+  SIM_SCAN_NETLIST=build/eco1/final/fde_slice.v SIM_SCAN_CHAINS=$(RELEASE_CHAINS_1.1) \
+  SIM_CHECKS=build/checks/1.1 X_CHECK_NETLISTS="synth:build/eco1/synth/fde_slice.v final:build/eco1/final/fde_slice.v"
+SIGNOFF_SUMMARY := build/checks/signoff_summary.txt
+
+# $(1) release
+define signoff_release
+	mkdir -p build/checks/$(1)
+	$(SIGNOFF) run $(RELEASE_CONFIG_$(1)) -j $(SIGNOFF_CPUS) $(SIGNOFF_FLAGS) 2>&1 | tee build/checks/$(1)/signoff.log; \
+	code=$${PIPESTATUS[0]}; \
+	verdict=$$(grep -o "^SIGNOFF [A-Z]*" build/checks/$(1)/signoff.log | tail -1); \
+	if [ $$code -eq 0 ]; then outcome=pass; else outcome=FAIL; touch build/checks/signoff_failed; fi; \
+	printf "%-8s %-26s %-5s %s\n" $(1) "signoff run" $$outcome "$${verdict:-no verdict}" >> $(SIGNOFF_SUMMARY)
+	for step in $(RELEASE_STEPS_$(1)); do \
+	  target=$${step%%:*}; corner=""; [ "$$target" = "$$step" ] || corner=$${step#*:}; \
+	  if $(SIGNOFF_MAKE) $$target RELEASE=$(1) $(RELEASE_SETTINGS_$(1)) $${corner:+CORNER=$$corner}; then outcome=pass; \
+	  else outcome=FAIL; touch build/checks/signoff_failed; fi; \
+	  printf "%-8s %-26s %s\n" $(1) "$$target $$corner" $$outcome >> $(SIGNOFF_SUMMARY); \
+	done
+endef
 
 signoff:
-	$(SIGNOFF_MAKE) final sram-views handoff
-	mkdir -p $(CHECKS)
-	status=0; summary=$(CHECKS)/signoff_summary.txt; \
-	$(SIGNOFF) run signoff/fde_slice.toml -j $(SIGNOFF_CPUS) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; \
-	code=$${PIPESTATUS[0]}; \
-	verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(CHECKS)/signoff.log | tail -1); \
-	if [ $$code -eq 0 ]; then outcome=pass; else outcome=FAIL; status=1; fi; \
-	printf "%-26s %-5s %s\n" "signoff run" $$outcome "$${verdict:-no verdict}" > $$summary; \
-	for step in $(SIGNOFF_STEPS); do \
-	  target=$${step%%:*}; corner=""; [ "$$target" = "$$step" ] || corner=$${step#*:}; \
-	  if [ "$$corner" = final ]; then setting="CELLS_DEF=build/flow/final/fde_slice.def"; \
-	  else setting=$${corner:+CORNER=$$corner}; fi; \
-	  if $(SIGNOFF_MAKE) $$target $$setting; then outcome=pass; \
-	  else outcome=FAIL; status=1; fi; \
-	  printf "%-26s %s\n" "$$target $$corner" $$outcome >> $$summary; \
-	done; \
-	echo; echo "sign-off summary"; cat $$summary; \
-	exit $$status
+	$(SIGNOFF_MAKE) final sram-views $(RELEASE_DEF_1.1)
+	$(SIGNOFF_MAKE) -j $(HANDOFF_JOBS) handoff RELEASE=1.0
+	$(SIGNOFF_MAKE) -j $(HANDOFF_JOBS) handoff RELEASE=1.1
+	mkdir -p build/checks
+	rm -f $(SIGNOFF_SUMMARY) build/checks/signoff_failed
+	$(call signoff_release,1.0)
+	$(call signoff_release,1.1)
+	echo; echo "sign-off summary"; cat $(SIGNOFF_SUMMARY)
+	[ ! -e build/checks/signoff_failed ]
+
+# Release 1.1 keeps release 1.0's abstract, so its LEF must equal 1.0's.
+check-lef:
+	if cmp build/handoff/1.0/fde_slice.lef build/handoff/1.1/fde_slice.lef; then \
+	  echo "lef: PASS, release 1.1's abstract equals release 1.0's"; \
+	else echo "lef: FAIL, release 1.1's abstract differs from release 1.0's"; exit 1; fi
 
 # Layout tables of the integration notes, from the routed DEF, the chain record and both clock reports.
 # The clock reports come from make check-clocks CORNER=SS and CORNER=FF, and the script stops if either is
@@ -208,6 +246,6 @@ signoff:
 INTEGRATION_TABLES := doc/integration_tables.rst
 
 .PHONY: integration-tables
-integration-tables: $(CHECK_DEF) build/flow/scan_chains.tsv scripts/integration_tables.py
-	$(PYTHON) scripts/integration_tables.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --chains build/flow/scan_chains.tsv \
+integration-tables: $(CHECK_DEF) $(RELEASE_CHAINS_$(RELEASE)) scripts/integration_tables.py
+	$(PYTHON) scripts/integration_tables.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --chains $(RELEASE_CHAINS_$(RELEASE)) \
 	  --clocks $(CHECKS)/clocks_SS.txt $(CHECKS)/clocks_FF.txt --stamps $(STAMPS) --out $(INTEGRATION_TABLES)

@@ -5,8 +5,8 @@ import re
 import sys
 from pathlib import Path
 
-lef = Path("build/handoff/fde_slice.lef")
-pin, step = sys.argv[1], float(sys.argv[2])
+lef = Path(sys.argv[1])
+pin, step = sys.argv[2], float(sys.argv[3])
 text = lef.read_text()
 
 block = re.search(rf"^  PIN {re.escape(pin)}\n(.*?)^  END {re.escape(pin)}\n", text, re.MULTILINE | re.DOTALL)

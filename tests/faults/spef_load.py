@@ -5,8 +5,8 @@ import re
 import sys
 from pathlib import Path
 
-spef = Path("build/handoff/fde_slice.spef")
-port, added = sys.argv[1], float(sys.argv[2])
+spef = Path(sys.argv[1])
+port, added = sys.argv[2], float(sys.argv[3])
 text = spef.read_text()
 
 # the port's net goes by its index in the name map
