@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ec576a1 (tag ``v1.0``). We ran ``make signoff SIGNOFF_CPUS=8 SIGNOFF_FLAGS=--release`` on a
+Release 1.0 is commit ec576a1. We ran ``make signoff SIGNOFF_CPUS=8 SIGNOFF_FLAGS=--release`` on a
 fresh clone of it with an empty build folder, then ``make handoff``, ``make lane-record``, ``make
 integration-tables`` and ``make picture`` on the same build. The flow ran from synthesis to GDS at four threads, and
 its final DEF came out identical to the one built at b584f9a (sha256 093ba973ad43...), whose run wrote the recorded
