@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the placed DEF and the flow settings to the floorplan and scan targets."""
+"""Holds a placed or routed DEF and the flow settings to the floorplan and scan targets."""
 
 import argparse
 import re
@@ -17,6 +17,8 @@ SIDE_LAYERS = {"north": {"M5", "M7"}, "south": {"M5", "M7"}, "east": {"M4", "M6"
 CLOCK_PORTS = {"core_clk", "mem_clk", "rxa_clk", "rxb_clk"}
 # cells that invert, by the kit's names
 INVERTING = r"(INV|NAND|NOR|AOI|OAI)"
+# single-input cells that a scan link may pass
+REPEATERS = r"(BUF|HB|INV)"
 # pins on the left edge of the master: where they face after each DEF orientation
 PIN_EDGE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 
@@ -250,12 +252,22 @@ def main():
 
     instance_pin_net = {(inst, pin): net for net, terminals in nets.items() for inst, pin in terminals}
 
-    def through_buffers(net):
-        # readers of a net, past buffers
+    def repeats(master):
+        directions = list(masters[master]["pins"].values())
+        return re.match(REPEATERS, master) is not None and directions.count("INPUT") == directions.count("OUTPUT") == 1
+
+    # The routed design has hold buffers and repair buffers on scan links, often shared with the
+    # functional loads of the same QN, so every branch through them is followed.
+    def through_buffers(net, seen=None):
+        seen = set() if seen is None else seen
         found = []
         for inst, pin in readers.get(net, []):
-            if inst != "PIN" and components[inst][0].startswith("BUF"):
-                found += through_buffers(instance_pin_net.get((inst, "Y")))
+            if inst != "PIN" and repeats(components[inst][0]):
+                if inst not in seen:
+                    seen.add(inst)
+                    output = next(name for name, direction in masters[components[inst][0]]["pins"].items()
+                                  if direction == "OUTPUT")
+                    found += through_buffers(instance_pin_net.get((inst, output)), seen)
             else:
                 found.append((inst, pin))
         return found

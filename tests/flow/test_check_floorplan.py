@@ -48,6 +48,33 @@ class CheckFloorplan(unittest.TestCase):
         self.assertEqual(code, 1, output)
         self.assertRegex(output, message)
 
+    def chain_tail(self, chain):
+        # the last flop of a chain, found back through the buffers before scan_out
+        reader = f"scan_chain{chain}_out_buffer"
+        while True:
+            net = re.search(rf"^    - \S+ ([^;]*\( {re.escape(reader)} A \)[^;]*);", self.text, re.M)
+            tail = re.search(r"\( (\S+) QN \)", net.group(1))
+            if tail:
+                return tail.group(1)
+            reader = re.search(r"\( (\S+) Y \)", net.group(1)).group(1)
+
+    def repeated_link(self, reaches_flop=True):
+        # a scan link rerouted through a hold buffer and two inverters, as repair leaves it after routing
+        net = re.search(r"^    - (\S+) \( (\S+) A \) \( (\S+) QN \) \( (\S+) SI \) \+ USE SIGNAL ;", self.text, re.M)
+        name, load, flop, follower = net.groups()
+        place = re.search(rf"^    - {re.escape(flop)} \S+ (\+ PLACED \( -?\d+ -?\d+ \) \w+) ;", self.text, re.M).group(1)
+        cells = [f"    - scan_hold HB1xp67_ASAP7_75t_R {place} ;",
+                 f"    - scan_invert_a INVx1_ASAP7_75t_R {place} ;",
+                 f"    - scan_invert_b INVx1_ASAP7_75t_R {place} ;"]
+        end = f" ( {follower} SI )" if reaches_flop else ""
+        nets = [f"    - {name} ( {load} A ) ( {flop} QN ) ( scan_hold A ) + USE SIGNAL ;",
+                "    - scan_held ( scan_hold Y ) ( scan_invert_a A ) + USE SIGNAL ;",
+                "    - scan_inverted ( scan_invert_a Y ) ( scan_invert_b A ) + USE SIGNAL ;",
+                f"    - scan_restored ( scan_invert_b Y ){end} + USE SIGNAL ;"]
+        text = self.text.replace(net.group(0), nets[0], 1)
+        text = text.replace("END COMPONENTS", "\n".join(cells) + "\nEND COMPONENTS", 1)
+        return text.replace("END NETS", "\n".join(nets[1:]) + "\nEND NETS", 1)
+
     def test_placed_design_passes(self):
         code, output = check(PLACED)
         self.assertEqual(code, 0, output)
@@ -81,16 +108,25 @@ class CheckFloorplan(unittest.TestCase):
         self.assert_caught(self.planted("chain.def", text), r"chain 3 does not run from scan_in\[3\]")
 
     def test_falling_flop_behind_rising(self):
-        # the tail of the rxa chain, found back through the buffers before scan_out, becomes a falling-edge flop
-        reader = "scan_chain14_out_buffer"
-        while True:
-            net = re.search(rf"^    - \S+ ([^;]*\( {re.escape(reader)} A \)[^;]*);", self.text, re.M)
-            tail = re.search(r"\( (\S+) QN \)", net.group(1))
-            if tail:
-                break
-            reader = re.search(r"\( (\S+) Y \)", net.group(1)).group(1)
-        text = re.sub(rf"(- {re.escape(tail.group(1))} )SDFH", r"\1SDFL", self.text, count=1)
+        # the tail of the rxa chain becomes a falling-edge flop
+        tail = self.chain_tail(14)
+        text = re.sub(rf"(- {re.escape(tail)} )SDFH", r"\1SDFL", self.text, count=1)
         self.assert_caught(self.planted("edge.def", text), r"chain 14 has a falling-edge flop behind a rising-edge one")
+
+    def test_chain_through_buffer_and_inverters(self):
+        code, output = check(self.planted("repeated.def", self.repeated_link()))
+        self.assertEqual(code, 0, output)
+        self.assertIn("16 scan chains, 0 problems", output)
+
+    def test_chain_cut_past_buffer(self):
+        text = self.repeated_link(reaches_flop=False)
+        self.assert_caught(self.planted("repeated_cut.def", text), r"chain \d+ does not run from scan_in")
+
+    def test_chain_ending_on_synchronizer(self):
+        # the tail of a mem_clk chain takes the name of a synchronizer's first stage
+        tail = self.chain_tail(13)
+        text = re.sub(rf"([-(] ){re.escape(tail)} ", r"\1u_mem_reset_sync.sync_stage1_tail ", self.text)
+        self.assert_caught(self.planted("sync_tail.def", text), r"chain 13 ends on the synchronizer stage")
 
     def test_signals_on_supply_layers(self):
         config = Path(self.scratch.name) / "config.mk"
