@@ -296,8 +296,11 @@ $(EQUIV_DIR)/report.json: $(STAMPS)/equiv-placed
 	cd $$(realpath $(EQUIV_DIR)) && $(FLOW_PIN) $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -8 run.log; rm -f report.json; exit 1; }
 	grep -o "Verdict: [A-Z-]*" $(EQUIV_DIR)/run.log
 
-check-floorplan: $(FLOW_PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_PLACED_DEF) --config flow/config.mk \
+# The routed layout, build/flow/final/fde_slice.def or an ECO's, is checked by setting the DEF.
+FLOORPLAN_CHECK_DEF ?= $(FLOW_PLACED_DEF)
+
+check-floorplan: $(FLOORPLAN_CHECK_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --config flow/config.mk \
 	  --lef $(FLOORPLAN_LEFS)
 
 test-flow: $(FLOW_PLACED_DEF)
