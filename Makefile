@@ -12,6 +12,7 @@ all: place
 
 include mk/stamps.mk
 include tools/flow.mk
+include tools/eco.mk
 include tools/sim.mk
 include mk/checks.mk
 include mk/eco.mk
