@@ -21,7 +21,7 @@ ECO_ORFS := $(FLOW_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco1-layout: $(ECO_BUILD)/final/fde_slice.def
 
-$(STAMPS)/eco1-layout: FORCE
+$(STAMPS)/eco1-layout: $(ECO_NETLIST) $(FLOW_FINAL)/fde_slice.def FORCE
 	+@$(STAMP) $@ --target $(ECO_BUILD)/final/fde_slice.def \
 	  --text "$(LAYOUT_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUTING)" \
 	  $(ECO_NETLIST) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/5_route.sdc \
