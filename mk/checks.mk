@@ -19,9 +19,9 @@ unexport CORNER
 # routed database, and both are built from this checkout.
 RELEASE ?= 1.1
 RELEASE_DEF_1.0 := build/flow/final/fde_slice.def
-RELEASE_DEF_1.1 := build/eco1/final/fde_slice.def
+RELEASE_DEF_1.1 := build/eco1/layout/final/fde_slice.def
 RELEASE_CHAINS_1.0 := build/flow/scan_chains.tsv
-RELEASE_CHAINS_1.1 := build/eco1/final/scan_chains.tsv
+RELEASE_CHAINS_1.1 := build/eco1/layout/scan_chains.tsv
 ifeq ($(RELEASE_DEF_$(RELEASE)),)
 $(error RELEASE is 1.0 or 1.1, not $(RELEASE))
 endif
@@ -202,9 +202,9 @@ RELEASE_STEPS_1.1 := $(SIGNOFF_STEPS) check-lef
 RELEASE_SETTINGS_1.0 := CELLS_DEF=build/flow/final/fde_slice.def FLOORPLAN_CHECK_DEF=build/flow/final/fde_slice.def \
   SIM_SCAN_NETLIST=build/flow/final/fde_slice.v SIM_SCAN_CHAINS=$(RELEASE_CHAINS_1.0) SIM_CHECKS=build/checks/1.0 \
   X_CHECK_NETLISTS="synth:build/flow/synth/fde_slice.v placed:build/flow/fde_slice.placed.v"
-RELEASE_SETTINGS_1.1 := CELLS_DEF=build/eco1/final/fde_slice.def FLOORPLAN_CHECK_DEF=build/eco1/final/fde_slice.def \
-  SIM_SCAN_NETLIST=build/eco1/final/fde_slice.v SIM_SCAN_CHAINS=$(RELEASE_CHAINS_1.1) \
-  SIM_CHECKS=build/checks/1.1 X_CHECK_NETLISTS="synth:build/eco1/synth/fde_slice.v final:build/eco1/final/fde_slice.v"
+RELEASE_SETTINGS_1.1 := CELLS_DEF=build/eco1/layout/final/fde_slice.def FLOORPLAN_CHECK_DEF=build/eco1/layout/final/fde_slice.def \
+  SIM_SCAN_NETLIST=build/eco1/layout/final/fde_slice.v SIM_SCAN_CHAINS=$(RELEASE_CHAINS_1.1) \
+  SIM_CHECKS=build/checks/1.1 X_CHECK_NETLISTS="synth:build/eco1/synth/fde_slice.v final:build/eco1/layout/final/fde_slice.v"
 SIGNOFF_SUMMARY := build/checks/signoff_summary.txt
 
 # $(1) release

@@ -6,8 +6,8 @@ design = "build/eco1/design.json"
 # patched copy of the sources (make eco1-source) and its synthesized netlist; the layout is the ECO's.
 [files]
 synth = "build/eco1/synth/fde_slice.v"
-def = "build/eco1/final/fde_slice.def"
-gds = "build/eco1/final/fde_slice.gds"
+def = "build/eco1/layout/final/fde_slice.def"
+gds = "build/eco1/layout/final/fde_slice.gds"
 
 [[mode]]
 name = "func"
