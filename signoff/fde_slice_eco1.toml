@@ -9,6 +9,14 @@ synth = "build/eco1/synth/fde_slice.v"
 def = "build/eco1/layout/final/fde_slice.def"
 gds = "build/eco1/layout/final/fde_slice.gds"
 
+# The ECO keeps release 1.0's ports, pins, outline, placement and clock tree. Its own cells and nets carry the
+# prefix eco_, and the new registers keep their RTL names.
+[frozen]
+start = "build/flow/final/fde_slice.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_*", "FILLER_*", "u_blender.*_clip*", "u_blender.clip_event*", "u_ifft.clip_*", "u_output.block_clipped*", "u_output.clip_*", "u_regport.*_relay*", "u_regport.u_clip_status.*"]
+reason = "the ECO adds the saturation flags, their relays and the clip status with the cones copied from the new netlist (eco_ cells and nets); their flops join the clock tree's leaves; fill cells are taken out where the new cells go and put back around them"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
