@@ -394,9 +394,15 @@ these, each in both parts and in every slot of a record block:
        output sample, positions 64 to 255 of the last butterfly's real part
 
 The last butterfly's imaginary part is never kept, and neither are its positions 0 to 63, so a limit there is not
-reported. For example, a full-scale square wave with unit calibration and weights drives the last butterfly's
-imaginary part to the limit while every kept sample is exact, and sets neither bit. An element (820, 820) turned by
-45 degrees in a twiddle stage reaches +1023 there, with no butterfly at the limit, and sets ``output_clip``.
+reported. A butterfly's value is looked at as it leaves the butterfly, after the +j rotation of the span-2, 8, 32
+and 128 differences. A difference whose imaginary part saturates at +1023 leaves that rotation as -1023 in the
+real part, so that one saturation is not reported. The doubled sum stands for the sum too, because a sum at the
+limit stays at the limit when doubled.
+
+For example, an element (820, 820) turned by 45 degrees in a twiddle stage saturates there to +1023 and sets
+``output_clip``, although no butterfly saturates. A butterfly that takes +1023 or -1024 in always gives a value at
+the limit by exact arithmetic, except on the rotated branch above, so such a twiddle stage is seldom the only stage
+at the limit.
 
 ``CLIP_COUNT[15:0]`` counts the kept samples at the limit of the output range, and ``CLIP_COUNT[31:16]`` the blocks
 with at least one such sample. A block is counted with its first such sample. Each count stops at 0xFFFF. Both
