@@ -394,8 +394,8 @@ these, each in both parts and in every slot of a record block:
        output sample, positions 64 to 255 of the last butterfly's real part
 
 The last butterfly's imaginary part is never kept, and neither are its positions 0 to 63, so a limit there is not
-reported. A butterfly's value is looked at as it leaves the butterfly, after the +j rotation of the span-2, 8, 32
-and 128 differences. A difference whose imaginary part saturates at +1023 leaves that rotation as -1023 in the
+reported. A butterfly's value is looked at as it leaves the butterfly, after the +j rotation that the butterflies of
+spans 1, 4, 16 and 64 apply to half of their differences. A difference whose imaginary part saturates at +1023 leaves that rotation as -1023 in the
 real part, so that one saturation is not reported. The doubled sum stands for the sum too, because a sum at the
 limit stays at the limit when doubled.
 
