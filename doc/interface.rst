@@ -395,9 +395,9 @@ these, each in both parts and in every slot of a record block:
 
 The last butterfly's imaginary part is never kept, and neither are its positions 0 to 63, so a limit there is not
 reported. A butterfly's value is looked at as it leaves the butterfly, after the +j rotation that the butterflies of
-spans 1, 4, 16 and 64 apply to half of their differences. A difference whose imaginary part saturates at +1023 leaves that rotation as -1023 in the
-real part, so that one saturation is not reported. The doubled sum stands for the sum too, because a sum at the
-limit stays at the limit when doubled.
+spans 1, 4, 16 and 64 apply to half of their differences. A difference whose imaginary part saturates at +1023 leaves
+that rotation as -1023 in the real part, so that one saturation is not reported. The doubled sum stands for the sum
+too, because a sum at the limit stays at the limit when doubled.
 
 For example, an element (820, 820) turned by 45 degrees in a twiddle stage saturates there to +1023 and sets
 ``output_clip``, although no butterfly saturates. A butterfly that takes +1023 or -1024 in always gives a value at
