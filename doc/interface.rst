@@ -204,9 +204,9 @@ write took effect is not specified. Registers return to their reset values anywa
 Registers
 =========
 
-Addresses are word addresses. Reading an unlisted address returns 0, and a write to one is ignored. Both complete
-the handshake. This table is release 1.1's. Release 1.0 has no saturation status, so there ``STATUS`` bits 8 and 9
-read 0 and 0x00D is unlisted. Bits not listed in a register read as 0 and ignore writes. The tables are not reset, since a core
+Addresses are word addresses. Reading an unlisted address returns 0, and a write to one is ignored. Both complete the
+handshake. This table is release 1.1's. Release 1.0 has no saturation status, so there ``STATUS`` bits 8 and 9 read 0
+and 0x00D is unlisted. Bits not listed in a register read as 0 and ignore writes. The tables are not reset, since a core
 reset keeps the SRAM contents, and they hold no defined data after power-up.
 
 .. list-table::
@@ -306,10 +306,10 @@ Control
 -------
 
 Writing 1 to ``CTRL.run`` while ``busy`` is 0 starts a record. It clears ``PHASE``, ``SLOPE``, ``BLOCK_COUNT``,
-``CLIP_COUNT``, ``PAIR_OFFSET``, ``FIRST_FRAME`` and ``paired``, and arms both deframers. It leaves the sticky bits alone. Writing 0
-stops the record. ``CTRL.run`` reads 1 from an accepted start until the record ends, by a stop or by a
-``record_error``. ``PHASE`` and ``SLOPE`` keep their last values after the record, and ``PAIR_OFFSET``,
-``FIRST_FRAME``, ``BLOCK_COUNT`` and ``CLIP_COUNT`` describe the last record until the next start.
+``CLIP_COUNT``, ``PAIR_OFFSET``, ``FIRST_FRAME`` and ``paired``, and arms both deframers. It leaves the sticky bits
+alone. Writing 0 stops the record. ``CTRL.run`` reads 1 from an accepted start until the record ends, by a stop or by a
+``record_error``. ``PHASE`` and ``SLOPE`` keep their last values after the record, and ``PAIR_OFFSET``, ``FIRST_FRAME``,
+``BLOCK_COUNT`` and ``CLIP_COUNT`` describe the last record until the next start.
 
 ``PILOT``, ``SPAN_INV``, ``LOOP`` and ``DELAY_LIMIT`` can be written at any time and read back at once. The engine
 uses them while it runs, so software changes them only while ``busy`` is 0, and the output of a record in which they
