@@ -884,3 +884,74 @@ edge (run record "Surviving mutants", section "Mutant 26 in the shift simulation
 Registers held in unpacked arrays are declared with descending ranges (``[7:0]``, not ``[0:7]``). The sign-off
 register proof reads an upward array as a vector numbered from the other end, so ``stage_valid[1]`` of the netlist
 met element 6 of the RTL there and the proof could not pair the CORDIC pipelines and the tracker's tags.
+
+Release 1.1: saturation status
+==============================
+
+The calibration and the weights can add gain, and the two bands can add in phase, so the blender and the inverse
+FFT saturate by design. Release 1.0 gives software no sign of it. Release 1.1 adds two sticky bits and a count
+register, as the interface specification describes in its section Saturation status, so that software can tell
+that a record clipped and roughly how much, and lower the calibration gain. The request came after the hand-off
+of release 1.0, so the change is made as an ECO on 1.0's routed database, and the chip keeps 1.0's abstract.
+
+Design
+------
+
+Flags are taken from registered values that are already saturated, with a compare against the limit of the word
+(a value of ``+2^(W-1)-1`` has every bit below the sign set, one of ``-2^(W-1)`` every bit clear). Each compare is
+qualified by its own stage's valid and not flush, because the stage registers hold their values through idle
+cycles, slots without a bin and a core reset. Every flag flop is reset.
+
+============================  ===================================================================================
+Place                         Flags
+============================  ===================================================================================
+blender                       calibration products (both bands), weighted products (where they leave their delay
+                              line for the rotation), rotated high band, and the output after the doubling; one
+                              flop each, ORed into ``clip_event``
+inverse FFT                   the outputs of streams 1 to 10, ahead of the last butterfly; one flop each, ORed
+                              into ``clip_event``
+output stage                  ``clip_sample`` for a kept sample at the limit of the output range, ``clip_block``
+                              for the first such sample of a block
+register port                 one relay flop for each of the four events, then ``fde_clip_status`` with the two
+                              sticky bits and the two 16-bit counts
+============================  ===================================================================================
+
+The counts are made from the output stage's events alone, so a clipping bin that saturates in several stages
+still counts each kept sample and each block once. A kept sample at the limit also sets ``output_clip``. The sample
+drives ``out_sample`` at an edge t+1, ``clip_sample`` is set at the same edge, the relay at t+2, and the count and
+the bit at t+3, well within the specification's 8 cycles. The flags of the blender and the inverse FFT reach their
+bit four edges after the value is registered, at least about 128 cycles before the block's last kept sample leaves,
+because the last butterfly releases position 255 only after 128 further inputs.
+
+The read-data mux stays as it is. One stage is added at the D pins of the read-data register, which ORs
+``CLIP_COUNT`` into a read of 0x00D and the sticky bits into bits 9 and 8 of a read of ``STATUS``, outside reset.
+All new flops are on the free-running ``core_clk``. Synthesis of the patched RTL gives 57 more flops and 251 more
+cells than release 1.0 (48,934 cells).
+
+ECO method
+----------
+
+Release 1.0's RTL, constraints and layout scripts stay as they are, so make rebuilds 1.0's routed database exactly.
+The change to the RTL, the model and the bench is kept as three patches in ``eco/``, which make applies to a copy of
+the sources in ``build/eco1/src`` (``make eco1-source``). The patched model writes the copy's vectors, and release
+1.0's synthesis script synthesizes the copy (``make eco1-synth``).
+
+The ECO stage (``make eco1-layout``) works on 1.0's routed database:
+
+#. It copies the fan-in cones of the new registers from the new netlist. The registers keep their names, the copied
+   gates and nets take the prefix ``eco_``, and the cones stop at registers, ports and constants of release 1.0.
+#. It adds the read-data stage as AND-OR cells at the D pins of ``u_regport.reg_rdata``, with the selects of 0x001
+   and 0x00D decoded from the access address.
+#. It places each new cell at the centre of the pins it connects, with every old cell locked, and legalizes. Fill
+   cells are taken out only where a new cell goes.
+#. It hangs each new flop on the nearest leaf of the ungated ``core_clk`` tree, swaps it to a scan flop and links it
+   between two flops of the nearest ``core_clk`` chain, so there are still 16 chains.
+#. It repairs timing wherever the ECO moved it, in both modes at SS and FF with OCV, with only new cells sized or
+   added. The new paths, the scan inputs that the new links feed, and old paths whose drivers took the new loads
+   are repaired, the last by buffering the new loads at the old driver.
+#. It routes the touched nets incrementally, fills again, and runs the flow's final steps for DEF, netlist and GDS.
+
+The sign-off configuration ``signoff/fde_slice_eco1.toml`` includes the same locked limits and holds the ECO's
+layout to 1.0's with a ``[frozen]`` table: ports, pins, pin order and outline, and placement and clock tree except
+what the ECO adds. Its goals bound the cells added and removed and the nets routed again, from the trial ECO run
+(run record "Release 1.1 ECO").
