@@ -386,18 +386,30 @@ dict for {chain members} $chains {
   }
 }
 
-# Readers of a net past tree and hold buffers, as the first pin on the net and the end pin reached.
+# Readers of a net past buffers and inverters, as the pin to move, the end pin reached and the number
+# of inversions between them. The pin to move is the first one from which the way to the end serves
+# nothing else, so that functional loads never follow the link. Timing repair of release 1.0 put
+# hold buffers and inverter pairs on some links.
 proc scan_paths {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && ![string match scan_chain* [$inst getName]]} {
-      foreach path [scan_paths [[$inst findITerm Y] getNet]] {
-        lappend found [list $iterm [lindex $path 1]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master] || [string match scan_chain* [$inst getName]]} {
+      lappend found [list $iterm $iterm 0]
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set own [expr {[llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0}]
+    set invert [string match INV* $master]
+    foreach path [scan_paths $output] {
+      lassign $path first end inversions
+      if {$own && [$first getNet] eq $output} {
+        lappend found [list $iterm $end [expr {$inversions + $invert}]]
+      } else {
+        lappend found $path
       }
-    } else {
-      lappend found [list $iterm $iterm]
     }
   }
   return $found
@@ -437,8 +449,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set from_net [[$from findITerm QN] getNet]
   set first ""
   foreach path [scan_paths $from_net] {
-    lassign $path start end
-    if {[$end getInst] eq $to && [[$end getMTerm] getName] eq "SI"} {
+    lassign $path start end inversions
+    if {[$end getInst] eq $to && [[$end getMTerm] getName] eq "SI" && $inversions % 2 == 0} {
       set first $start
     }
   }
