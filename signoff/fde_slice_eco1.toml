@@ -14,8 +14,8 @@ gds = "build/eco1/layout/final/fde_slice.gds"
 [frozen]
 start = "build/flow/final/fde_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*", "FILLER_*", "u_blender.*_clip*", "u_blender.clip_event*", "u_ifft.clip_*", "u_output.block_clipped*", "u_output.clip_*", "u_regport.*_relay*", "u_regport.u_clip_status.*"]
-reason = "the ECO adds the saturation flags, their relays and the clip status with the cones copied from the new netlist (eco_ cells and nets); their flops join the clock tree's leaves; fill cells are taken out where the new cells go and put back around them"
+except = ["u_blender.*_clip*", "u_blender.clip_event*", "u_ifft.clip_*", "u_output.block_clipped*", "u_output.clip_*", "u_regport.*_relay*", "u_regport.u_clip_status.*"]
+reason = "the new registers of the saturation flags, their relays and the clip status join release 1.0's clock tree on its core_clk leaves; cells that the ECO adds (its eco_ cells and the fill around them) change no released cell, so only these flops are listed"
 
 [[mode]]
 name = "func"
