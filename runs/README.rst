@@ -212,6 +212,16 @@ whose record gave the area another way shows "not kept".
      - 0
      - n/a
      - `Review draws <review_draws.rst>`_
+   * - eco-1.1
+     - 787a512
+     - ECO layout, sign-off timing and frozen (equiv undecided)
+     - +45.4
+     - 0
+     - +11.1
+     - n/a
+     - 0
+     - 8,974
+     - `Saturation-status ECO on the routed 1.0 database <eco_trial.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
