@@ -39,8 +39,9 @@ def apply_patch(source, patch):
 def prefixed(design, prefix):
     """The copy's design description with every path into the copy seen from the project's root."""
 
+    # A path that the patches already point into the copy stays as it is.
     def inside(path):
-        return f"{prefix}/{path}"
+        return path if path.startswith(f"{prefix}/") else f"{prefix}/{path}"
 
     design = dict(design)
     design["files"] = [inside(path) for path in design["files"]]
