@@ -160,3 +160,79 @@ Three smaller points were noted without a finding. A frame that starts on a fall
 the deframer. Forwarded-clock trees on RVT alone reach about 160 ps at SS, so they use LVT or SLVT buffers. The
 specification now states how many cycles after a reset's assertion the outputs go quiet, and the formats of a weight,
 a twiddle and a calibration value of 1.0.
+
+Release 1.1
+-----------
+
+The plan's section for release 1.1 (the saturation status, made as an ECO) had the same kind of review before any
+work on it. Each finding came with a worked case, and the plan was fixed before the RTL and the ECO stage were
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The blender's product registers and the inverse FFT's stage registers sit on valid-gated clocks and hold
+       their values. A flag qualified only by not flush repeats in every idle cycle (about 11 a block at
+       720 MS/s), and after a core reset in a clipping record a held value sets ``STATUS`` with no record running.
+     - serious
+     - Every flag is qualified by its own stage's valid and by not flush, and every flag flop is reset.
+     - ``test=reset_core`` (a core reset while a record clips, a read in the first cycle after the reset ends),
+       ``test=fullscale`` (both bits cleared in engine-idle gaps stay clear), fault ``flag_without_valid``
+   * - E2
+     - Bin 40 with a weight of 1.9 saturates at the weight stage and again at the doubled two-band sum 25 cycles
+       later, in both parts. Separate flags reaching one counter add 2 to 4 for one bin.
+     - serious
+     - Flags only set the sticky bits. Both counts are made at the output stage, from kept samples at the limit
+       and the first such sample of each block.
+     - ``test=clip`` with case ``clip``, both counts and both bits against the model, and a stop whose last block
+       clips in the flush
+   * - E3
+     - The last butterfly's imaginary part and its positions 0 to 63 saturate while every kept sample is exact,
+       so software would lower the gain for nothing. An element (820, 820) turned by 45 degrees in a twiddle stage
+       clips to 1023 with no butterfly saturating.
+     - serious
+     - ``output_clip`` looks at every twiddle and butterfly output ahead of the last butterfly and at kept samples.
+       The last butterfly's imaginary part and positions 0 to 63 are not reported, and the specification says so.
+     - ``test=fullscale`` with case ``square`` (no flag, exact output), ``test=clip`` with case ``twiddle_clip``,
+       fault ``discarded_positions_counted``
+   * - E4
+     - Copying the read-data register's cone re-creates the whole read mux (200 to 250 cells, as many removed), and
+       a calibration flag taken before the product is saturated copies a 25-bit adder four times. Bounds set from
+       a guess of 200 to 300 cells would then fail the goals.
+     - serious
+     - The read mux is kept, with one added stage at the read-data D pins, and flags come from registered,
+       saturated values. The bounds on cells added and removed and on nets routed again come from trial ECO runs.
+     - run record "Release 1.1 ECO", goals of ``fde_slice_eco1``
+   * - E5
+     - Release 1.0's default mutant draw passed at 26 of 30 and 14 of 20, with no margin, and the seed-1 draw
+       failed. The patched RTL draws a new set that includes the new W1C bits, counters and start clear.
+     - serious
+     - The ECO configuration's mutant check runs on its default draw and two other seeds before the release, and
+       each survivor gets a better test.
+     - run record "Release 1.1", section Mutants
+   * - E6
+     - An inserted scan link feeds an old flop's scan input, where release 1.0 had one link in four between clock
+       leaves under the 15 ps hold margin, and old drivers take the copied cones' loads against +45.3 ps of setup.
+     - minor
+     - The ECO stage repairs wherever the ECO moved timing, in both modes at SS and FF, buffers the new loads on
+       old drivers, and spreads new flops over clock leaves by location.
+     - sign-off timing of ``fde_slice_eco1``, the clock script on the ECO layout, run record "Release 1.1 ECO"
+   * - E7
+     - A weighted high band of (800, 800) turned by 45 degrees clips to 1023 while the two-band sum stays at 646.
+     - minor
+     - The rotation is one of the blender values that ``spectrum_clip`` looks at.
+     - ``test=clip`` with case ``rotation_clip``
+   * - E8
+     - 65,535 kept samples at the limit need about 342 fully clipped blocks (about 93 us), and 65,535 blocks about
+       17 ms, while every bench run shares 40 s and a 120 us watchdog.
+     - minor
+     - None in the design. A unit bench of the count module drives both counts to their stops, and the run record
+       says that the top-level bench does not reach them.
+     - ``tests/unit/clip`` (CI step ``eco1-units``)
