@@ -96,3 +96,27 @@ reason = "sticky overflow level, read in status"
 scheme = "qualified"
 from = ["u_rx_a.u_fifo.g_entry[*].entry_data", "u_rx_b.u_fifo.g_entry[*].entry_data"]
 reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+# design hazards of the ECO, planted in the patched copy of the sources, each caught by the bench
+[[fault]]
+name = "flag_without_valid"
+build = "python3 tests/faults/eco1_plant.py build/eco1/src tests/faults/eco1/flag_without_valid.patch"
+fails = "bench"
+
+[[fault]]
+name = "flush_blocks_counted"
+build = "python3 tests/faults/eco1_plant.py build/eco1/src tests/faults/eco1/flush_blocks_counted.patch"
+fails = "bench"
+
+[[fault]]
+name = "discarded_positions_counted"
+build = "python3 tests/faults/eco1_plant.py build/eco1/src tests/faults/eco1/discarded_positions_counted.patch"
+fails = "bench"
+
+# release 1.1 keeps release 1.0's abstract
+[[fault]]
+name = "changed_abstract"
+build = "python3 tests/faults/move_pin.py build/handoff/1.1/fde_slice.lef cap_in_data[0] 0.144"
+command = "make check-lef"
+says = "lef: FAIL, release 1.1's abstract differs from release 1.0's"
+needs = ["build/handoff/1.0/fde_slice.lef", "build/handoff/1.1/fde_slice.lef"]
