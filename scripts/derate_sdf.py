@@ -50,11 +50,15 @@ def port_nets(text):
 
 
 def scale(text, factors):
-    """The SDF with every delay under DELAY scaled by the derates; timing checks are left as they are.
+    """The SDF with every delay under DELAY scaled by the derates, and the min checks made single-valued.
 
     Each entry keeps its own delays. The entry without a condition stands for the arc without one, which
     case analysis never disables, so that the latest delay of a pin pair comes out as in the timer's own
-    calculation, and the earliest too wherever the timer reads the conditional entries back."""
+    calculation, and the earliest too wherever the timer reads the conditional entries back.
+
+    With on-chip variation the timer reads back only the max value of each timing check, although it
+    times hold against the min value, which comes from the early slews. Hold and removal therefore take
+    their min value in both places, or the model's hold from the inputs would be up to 2 ps short."""
     cell_type = None
     section = None
     output = []
@@ -81,6 +85,8 @@ def scale(text, factors):
                 return f"({low}:{typical}:{high})"
 
             line = TRIPLE.sub(scaled, line)
+        elif section == "check" and (stripped.startswith("(HOLD") or stripped.startswith("(REMOVAL")):
+            line = TRIPLE.sub(lambda match: f"({match.group(1)}:{match.group(2)}:{match.group(1)})", line)
         output.append(line)
     return "".join(output)
 
