@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Early view of a timing model: its clock-to-output delays moved by the early less the late arrival."""
+"""Early view of a timing model: clock-to-output delays moved by the early less the late arrival, and
+the inputs' early loads."""
 
 import argparse
 import re
@@ -24,6 +25,28 @@ def read_arrivals(path):
         fall = None if "---" in (fall_early, fall_late) else float(fall_early) - float(fall_late)
         shifts[(port, clock, edge)] = (rise, fall)
     return shifts
+
+
+def read_loads(path):
+    """{input port: capacitance in the early analysis}."""
+    loads = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        words = line.split()
+        try:
+            if len(words) != 2:
+                raise ValueError
+            loads[words[0]] = float(words[1])
+        except ValueError:
+            raise ValueError(f"{path}:{number}: unreadable line '{line}'")
+    return loads
+
+
+def loaded_pin(block, port, load):
+    """The pin group with its capacitance set to load."""
+    block, count = re.subn(r"(\n\s*capacitance : )[-\d.eE+]+;", rf"\g<1>{load:.4f};", block, count=1)
+    if not count:
+        raise ValueError(f"{port}: no capacitance")
+    return block
 
 
 def shifted(group, shift):
@@ -72,6 +95,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="late view")
     parser.add_argument("--arrivals", required=True, help="port, clock pin, edge, then rise and fall early and late")
+    parser.add_argument("--loads", required=True, help="input port and its capacitance in the early analysis")
     parser.add_argument("--sdc", required=True, help="the session's constraints, as written by the timer")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -79,6 +103,20 @@ def main():
     try:
         text = Path(arguments.base).read_text()
         shifts = read_arrivals(arguments.arrivals)
+        loads = read_loads(arguments.loads)
+        capacitances = {name: float(value) for name, value in re.findall(
+            r'pin\("([^"]+)"\) \{\s*direction : input;[^{}]*?\n\s*capacitance : ([-\d.eE+]+);', text)}
+        inputs = set(capacitances)
+        loaded = {name for name, value in capacitances.items() if value > 0}
+        if not loaded <= set(loads) <= inputs:
+            unknown = sorted((loaded - set(loads)) | (set(loads) - inputs))
+            raise ValueError(f"{arguments.loads}: no load or no input pin for {', '.join(unknown[:5])}")
+        # Clock pins keep their late load: the early clock-to-output arcs already hold the difference
+        # between the clock driver's early and late delay.
+        clocks = set(re.findall(r'pin\("([^"]+)"\) \{\s*direction : input;\s*clock : true;', text))
+        for port in sorted(set(loads) - clocks):
+            start, end = pin_block(text, port)
+            text = text[:start] + loaded_pin(text[start:end], port, loads[port]) + text[end:]
         unlatched = unlatched_ports(arguments.sdc)
         outputs = set(re.findall(r'pin\("([^"]+)"\) \{\s*direction : output;', text)) - unlatched
         moved = 0
@@ -91,7 +129,7 @@ def main():
         print(f"early_view: {error}", file=sys.stderr)
         return 1
     Path(arguments.out).write_text(text)
-    print(f"early_view: {moved} clock-to-output arcs of {len(outputs)} outputs moved")
+    print(f"early_view: {moved} clock-to-output arcs of {len(outputs)} outputs moved, {len(set(loads) - clocks)} input loads set")
     return 0
 
 

@@ -75,10 +75,22 @@ if {[wanted HANDOFF_LIB]} {
   unset_propagated_clock [all_clocks]
   write_timing_model -library_name $library -cell_name fde_slice $scratch.ideal.lib
 
+  # The model gives each input the load of the late analysis, with the high end of each cell pin's
+  # capacitance range. Early paths see the low end, so a driver at the top would bring data from the
+  # inputs later than in the flat block. The early view takes each data input's early load.
+  set loads [open $scratch.loads w]
+  foreach port [all_inputs] {
+    set net [[[sta::get_port_pin $port] term] net]
+    if {$net ne "NULL"} {
+      puts $loads "[get_full_name $port] [sta::capacitance_sta_ui [$net capacitance [sta::cmd_scene] min]]"
+    }
+  }
+  close $loads
+
   exec python3 $here/merge_models.py --base $scratch.clocked.lib --take $scratch.ideal.lib --sdc $scratch.sdc \
     --out $::env(HANDOFF_LIB)
-  exec python3 $here/early_view.py --base $::env(HANDOFF_LIB) --arrivals $scratch.arrivals --sdc $scratch.sdc \
-    --out $::env(HANDOFF_EARLY_LIB)
-  file delete $scratch.arrivals $scratch.undriven.sdf $scratch.derated.sdf $scratch.sdc $scratch.clocked.lib \
-    $scratch.ideal.lib
+  exec python3 $here/early_view.py --base $::env(HANDOFF_LIB) --arrivals $scratch.arrivals --loads $scratch.loads \
+    --sdc $scratch.sdc --out $::env(HANDOFF_EARLY_LIB)
+  file delete $scratch.arrivals $scratch.loads $scratch.undriven.sdf $scratch.derated.sdf $scratch.sdc \
+    $scratch.clocked.lib $scratch.ideal.lib
 }
