@@ -82,10 +82,8 @@ The final run printed::
   models func shift: FAIL, 1 misses
 
 Every other row of the 80 (both modes, both corners) agrees within 2 ps, and func agrees within 1.8 ps. Hold
-from the inputs is the largest residue everywhere (+1.2 to +2.1 ps, the model on the optimistic side). A
-Liberty pin has one capacitance and no wire, so the driver at the top sees the whole net as a lumped load,
-while in the flat block the wire shields part of it. We did not narrow this further, so scan_in hold in shift at
-SS stays 0.1 ps over the bound.
+from the inputs is the largest residue everywhere (+1.2 to +2.1 ps, the model on the optimistic side). Its cause
+was found later (section Hold from the inputs).
 
 Abstract check
 --------------
@@ -150,11 +148,57 @@ were hold from the inputs at SS, model less flat::
   rxb_lanes  hold   func   SS          265.2      266.9        +1.7  pass
   scan_in    hold   shift  SS         -155.8     -154.0        +1.8  pass
 
+Hold from the inputs
+--------------------
+
+Hold from the inputs stayed the largest residue on every layout, 1 to 2 ps with the model on the optimistic side.
+We compared one path, ``rxa_data[0]`` to ``u_rx_a.fall_capture[0]`` at SS, between the flat block and the
+session that writes the model with the derated SDF read back. Delays and clock arrival agreed to 0.01 ps, but the
+hold time did not::
+
+  flat:           6.714 library hold time   265.906 slack
+  model session:  5.255 library hold time
+  SDF:            (HOLD (negedge D) (posedge CLK) (6.7136::5.2550))
+
+Two causes add up:
+
+1. When the timer reads an SDF back under on-chip variation, it takes the max value of each timing check for
+   both, while the flat block times hold against the min value. ``scripts/derate_sdf.py`` now writes each HOLD and
+   REMOVAL entry's min value in both places. Only hold arcs change (293 of 972 in func at SS, each 0.07 to 1.67 ps
+   larger). This was 1.0 to 1.7 ps of the residue.
+2. A model input pin carries the late load, the high end of each cell pin's capacitance range (0.801 fF at
+   ``rxa_data[0]``), while the flat block's early paths see the low end (0.642 fF), so the constraints' driver was
+   0.25 ps later at the model. ``scripts/handoff_views.tcl`` writes each input's early load and
+   ``scripts/early_view.py`` sets it on the data inputs of the early view. The clock pins keep the late load,
+   because the early clock-to-output shift already holds the clock driver's early less late delay, and the early
+   load there moved output hold 1 ps towards the pessimistic side.
+
+CRPR (0 on both sides, since input paths share no clock path with the capture clock), the early derate on the data
+path, table interpolation and the max of conditional arcs were each ruled out on the same path. Model less flat
+for hold from the inputs, ``make check-model`` on the release 1.0 layout (DEF sha256 093ba973ad43) with the views
+rebuilt at each step:
+
+=========  ======  ======  ==========  =======  ===============  ============
+Group      Mode    Corner  Flat        Before   Hold min value   Early load
+=========  ======  ======  ==========  =======  ===============  ============
+rxa lanes  func    SS      265.906     +1.75    +0.29            -0.00
+rxb lanes  func    SS      265.175     +1.7     +0.29            -0.00
+cap_in     func    SS      -209.333    +0.29    +0.20            -0.11
+rxa lanes  func    FF      272.056     +1.22    +0.11            -0.01
+rxb lanes  func    FF      271.572     +1.2     +0.11            -0.01
+cap_in     func    FF      -145.837    +1.50    +0.04            -0.08
+scan_in    shift   SS      -155.755    +1.75    +0.25            -0.01
+scan_in    shift   FF      -116.611    +0.77    +0.10            -0.01
+=========  ======  ======  ==========  =======  ===============  ============
+
+The other 72 rows did not move, the late views are byte-identical to those before the second change, and the check
+printed ``models func shift: PASS, 0 misses``. ``early_view.py`` stops on a load list that misses a port or names
+one too many, and both were tried.
+
 Open items
 ----------
 
-- Hold from the inputs stays the largest residue, with the model 1 to 2 ps on the optimistic side, and on the
-  e31e7ac layout scan_in hold in shift at SS was 0.1 ps over the bound. The cause was not narrowed further, so the
-  margin to the 2 ps bound is small.
+- Setup from the inputs is still 0.4 to 1.5 ps optimistic (rxa and rxb lanes, cap_in, at SS and FF), as before.
+  The integration notes give the chip that margin.
 - The timer cannot read back the SDF's conditional entries whose condition has an OR. Those arcs keep the delay
   of the entry without a condition, which is the latest, so an early path through them can come out late.
