@@ -198,7 +198,7 @@ one too many, and both were tried.
 Open items
 ----------
 
-- Setup from the inputs is still 0.4 to 1.5 ps optimistic (rxa and rxb lanes, cap_in, at SS and FF), as before.
-  The integration notes give the chip that margin.
+- Setup stays up to 1.5 ps optimistic from the inputs (rxa and rxb lanes and ``cap_in`` at SS, 0.4 to 0.7 ps at
+  FF) and up to 1.0 ps to the outputs, as before. The integration notes give the chip that margin.
 - The timer cannot read back the SDF's conditional entries whose condition has an OR. Those arcs keep the delay
   of the entry without a condition, which is the latest, so an early path through them can come out late.
