@@ -218,7 +218,7 @@ index 5f56271..6bb9d74 100644
          estimates.append(estimate)
      return output, estimates
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 113b463..b7daed4 100644
+index 113b463..e7e7276 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -11,7 +11,8 @@ import numpy as np
@@ -249,14 +249,14 @@ index 113b463..b7daed4 100644
  
  
  # Impulses and tones
-@@ -185,6 +188,68 @@ def build_impulse(word_bits):
+@@ -185,6 +188,82 @@ def build_impulse(word_bits):
                  0.0, np.zeros(length))
  
  
 +# Saturation status
 +#
-+# The clip cases use only bins 0, 32, 64, 96 and 128, whose period of 8 samples divides both the block
-+# hop and the frame, so every block and every candidate F0 sees the same samples.
++# The periodic clip cases use only bins 0, 32, 64, 96 and 128, whose period of 8 samples divides both the
++# block hop and the frame, so every block and every candidate F0 sees the same samples.
 +
 +def periodic_band(length, dc, tones):
 +    t = np.arange(length)
@@ -315,10 +315,24 @@ index 113b463..b7daed4 100644
 +                np.zeros(length))
 +
 +
++def build_single_clip(word_bits):
++    # One short pulse in the low band. Band samples 344 to 415 fall in the kept part of block 1 for every
++    # candidate F0, and in no other block. Rounding in the forward FFT moves the peak by up to 40 between
++    # candidates, so a gain of 2.6 takes it past the limit (1081 to 1118) and the last butterfly saturates
++    # it to +1023 in every candidate. Every value ahead of that butterfly stays below 600.
++    block_count = 3
++    length = FRAME * frame_count(block_count)
++    centre = 380
++    band_a = [0] * length
++    band_a[centre - 1:centre + 2] = [200, 400, 200]
++    rows = make_rows(np.full(129, 1.5), np.ones(129), np.full(129, 1.75), np.ones(129))
++    return Case("single_clip", block_count, Settings(), rows, band_a, [0] * length, 0.0, np.zeros(length))
++
++
  BUILDERS = {
      "workload": build_workload,
      "pilot_low": build_pilot_low,
-@@ -192,6 +257,10 @@ BUILDERS = {
+@@ -192,6 +271,11 @@ BUILDERS = {
      "pilot_reversed": build_pilot_reversed,
      "fullscale": build_fullscale,
      "impulse": build_impulse,
@@ -326,10 +340,11 @@ index 113b463..b7daed4 100644
 +    "square": build_square,
 +    "twiddle_clip": build_twiddle_clip,
 +    "rotation_clip": build_rotation_clip,
++    "single_clip": build_single_clip,
  }
  
  
-@@ -222,12 +291,15 @@ def generate(case, folder, word_bits):
+@@ -222,12 +306,15 @@ def generate(case, folder, word_bits):
      expected = []
      final_estimates = []
      saturations = new_stats()
@@ -346,7 +361,7 @@ index 113b463..b7daed4 100644
          phase, slope = estimates[-1]
          final_estimates.append(phase << 16 | (slope & 0xFFFF))
          saturations.update(stats)
-@@ -247,6 +319,13 @@ def generate(case, folder, word_bits):
+@@ -247,6 +334,13 @@ def generate(case, folder, word_bits):
      write_lines(folder / "expect.hex", expected, 12)
      write_lines(folder / "estimate.hex", final_estimates, 32)
  
@@ -360,7 +375,7 @@ index 113b463..b7daed4 100644
      # Summary on the first candidate
      output, estimates, stats = first_run
      tracked = float_stitch(case.band_a, case.band_b, FIRST_CANDIDATE, case.block_count, case.rows,
-@@ -258,7 +337,8 @@ def generate(case, folder, word_bits):
+@@ -258,7 +352,8 @@ def generate(case, folder, word_bits):
      units = ", ".join(f"{unit} {count}" for unit, count in sorted(stats.items())) or "none"
      print(f"{case.name:10s} W={word_bits} SNR {snr_db(output, tracked):5.1f} dB against the stitch with the "
            f"tracked rotation, {snr_db(output[tail:], ideal[tail:]):5.1f} dB with the true one (second half); "
@@ -397,23 +412,24 @@ index c1eb1ba..de5c036 100644
      assert all(value < 1 << 12 for value in files["expect.hex"])
 diff --git a/tests/model/test_clip.py b/tests/model/test_clip.py
 new file mode 100644
-index 0000000..34da8e1
+index 0000000..69171f4
 --- /dev/null
 +++ b/tests/model/test_clip.py
-@@ -0,0 +1,154 @@
+@@ -0,0 +1,187 @@
 +"""Saturation status: limits, count arithmetic, flush blocks and the clip cases."""
 +
 +import numpy as np
 +import pytest
 +
-+from model.fde_model import (BLOCK, KEPT, BlockClip, ClipStatus, add_clip_count, blend, fft_inverse, new_stats,
-+                             output_limits, process_block, record_clip, record_samples, tracker_update,
-+                             word_limits)
-+from model.make_cases import BUILDERS, package_word_bits
++from model.fde_model import (BLOCK, KEPT, OVERLAP, BlockClip, ClipStatus, add_clip_count, blend, fft_inverse,
++                             new_stats, output_limits, process_block, record_clip, record_samples, run_slice,
++                             tracker_update, word_limits)
++from model.make_cases import BUILDERS, CANDIDATES, FIRST_CANDIDATE, package_word_bits
 +from test_cases import CASES, read_hex
 +
 +WORD_BITS = package_word_bits()
 +TWIDDLE_STAGES = (2, 5, 8)
++CANDIDATE_FRAMES = range(FIRST_CANDIDATE, FIRST_CANDIDATE + CANDIDATES)
 +
 +
 +def at_limit(value):
@@ -503,9 +519,9 @@ index 0000000..34da8e1
 +# Cases
 +
 +def test_case_status_is_same_for_every_candidate():
-+    for name in ("clip", "square", "twiddle_clip", "rotation_clip"):
++    for name in ("clip", "square", "twiddle_clip", "rotation_clip", "single_clip"):
 +        statuses = {record_clip([result.clip for _, result in case_blocks(name, first_frame)[1]])
-+                    for first_frame in range(4, 12)}
++                    for first_frame in CANDIDATE_FRAMES}
 +        assert statuses == {clip_file(name)}, name
 +
 +
@@ -555,3 +571,35 @@ index 0000000..34da8e1
 +            rotated += at_limit(blended.high_rotated)
 +        assert not any(inverse_stages(result)) and result.clip.samples == 0
 +    assert rotated == len(results) - 1
++
++
++def test_single_clip_case():
++    assert clip_file("single_clip") == ClipStatus(0, 1, 0x00010001)
++    limits = output_limits(WORD_BITS)
++    for first_frame in CANDIDATE_FRAMES:
++        case, results = case_blocks("single_clip", first_frame)
++
++        # one kept sample at the limit in the whole record, in block 1, from the last butterfly at +1023
++        clipped = [(n, m) for n, (_, result) in enumerate(results) for m, value in enumerate(result.samples)
++                   if value in limits]
++        assert len(clipped) == 1 and clipped[0][0] == 1, first_frame
++        block = results[1][1]
++        assert block.inverse[OVERLAP + clipped[0][1]][0] == word_limits(WORD_BITS)[1]
++
++        # nothing else that either bit looks at reaches the limit
++        for estimate, result in results:
++            assert not any(inverse_stages(result)), first_frame
++            assert not any(at_limit(value) for blended in blender_values(case, estimate, result)
++                           for value in blended.values()), first_frame
++
++        # The sum at that sample passes the limit, and the last butterfly saturates it, the one
++        # saturation of the record.
++        stages = []
++        fft_inverse(block.slots, word_bits=WORD_BITS, stages=stages)
++        position = OVERLAP + clipped[0][1]
++        first, second = stages[-1][position % 128][0], stages[-1][position % 128 + 128][0]
++        assert (first + second if position < 128 else first - second) > word_limits(WORD_BITS)[1]
++        stats = new_stats()
++        run_slice(case.band_a, case.band_b, first_frame, case.block_count, case.settings, case.rows,
++                  word_bits=WORD_BITS, stats=stats)
++        assert stats == {"ifft": 1}, first_frame
