@@ -22,7 +22,7 @@ index bf3dd85..a447450 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/fde_tb.sv b/tb/fde_tb.sv
-index 034d2a9..3160f01 100644
+index 034d2a9..d0dc454 100644
 --- a/tb/fde_tb.sv
 +++ b/tb/fde_tb.sv
 @@ -24,6 +24,7 @@ module fde_tb;
@@ -343,7 +343,7 @@ index 034d2a9..3160f01 100644
    endtask
  
    task automatic test_reset_mem();
-@@ -1570,6 +1762,299 @@ module fde_tb;
+@@ -1570,6 +1762,310 @@ module fde_tb;
      full_record("stop after 3 blocks", 1'b0, 1'b0, -0.25, 3);
    endtask
  
@@ -511,6 +511,16 @@ index 034d2a9..3160f01 100644
 +      fail("case rotation_clip: the model's record must set spectrum_clip");
 +    full_record("rotation_clip", 1'b1, 1'b1, -0.2, case_blocks);
 +    probe_set_cycle(SPECTRUM_CLIP, "rotation_clip");
++
++    // The clipping cases set output_clip again within about 15 cycles, so a W1C write a cycle late
++    // leaves the bit set as well. This case has one kept sample at the limit in the whole record and
++    // nothing else that output_clip looks at.
++    load_case("single_clip");
++    apply_config(1'b0);
++    if (clip_expect[0][0] !== 1'b0 || clip_expect[1][0] !== 1'b1 || clip_expect[2][31:0] !== 32'h0001_0001)
++      fail("case single_clip: the model's record must set output_clip alone, with one sample in one block");
++    full_record("single_clip", 1'b0, 1'b0, 0.3, case_blocks);
++    probe_set_cycle(OUTPUT_CLIP, "single_clip");
 +  endtask
 +
 +  // last block count short of the whole record after which the flush carries kept samples at the limit
@@ -563,10 +573,11 @@ index 034d2a9..3160f01 100644
 +    stop_frames();
 +  endtask
 +
-+  // W1C in the cycle of a set. The first event that sets the bit is found at the ports: reads at
-+  // successive cycles of identical passes, the earliest read that shows the bit sampling the cycle
-+  // after the event. A W1C write requested one cycle earlier is sampled in the event's cycle and must
-+  // leave the bit set. The same write a cycle later must clear it, or the event was not alone.
++  // A sticky bit set in the cycle of its W1C write stays set (the interface specification, section Where
++  // requests meet). The first event that sets the bit is found at the ports: reads at successive cycles
++  // of identical passes, the earliest read that shows the bit sampling the cycle after the event. A W1C
++  // write requested one cycle earlier is sampled in the event's cycle and must leave the bit set. The
++  // same write a cycle later must clear it, or the event was not alone.
 +  task automatic probe_set_cycle(int bit_index, string what);
 +    logic [31:0] mask;
 +    logic [31:0] status;
@@ -643,7 +654,7 @@ index 034d2a9..3160f01 100644
    // In scan mode the register port's outputs move only with a rising edge of scan_clk.
    realtime scan_rise_time;
    int      scan_port_changes;
-@@ -1739,15 +2224,14 @@ module fde_tb;
+@@ -1739,15 +2235,14 @@ module fde_tb;
        end
        "framing":
          test_framing();
