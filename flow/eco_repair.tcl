@@ -40,11 +40,13 @@ foreach net [$block getNets] {
 # new flops and the new loads on released nets, as the edit step listed them
 set new_flops {}
 set new_loads {}
+set new_ends {}
 set channel [open $::env(ECO_ENDPOINTS)]
 while {[gets $channel line] >= 0} {
   switch [lindex $line 0] {
     flop { dict set new_flops [lindex $line 1] 1 }
     load { dict lappend new_loads [lindex $line 1] [lindex $line 2] }
+    new { dict set new_ends [string map {\\ {}} [lindex $line 1]] 1 }
   }
 }
 close $channel
@@ -74,7 +76,7 @@ set released [end_slacks $::env(ECO_BEFORE)/func.slow.core_clk.setup.ends]
 set edited [end_slacks $::env(ECO_EDITED)/func.slow.core_clk.setup.ends]
 set isolated {}
 dict for {pin slack} $edited {
-  if {![dict exists $released $pin] || $slack >= $::env(ECO_SETUP_LIMIT)} continue
+  if {![dict exists $released $pin] || [dict exists $new_ends $pin] || $slack >= $::env(ECO_SETUP_LIMIT)} continue
   if {$slack >= [dict get $released $pin] - 0.5} continue
   set nets {}
   foreach cell [get_fanin -to [get_pins $pin] -only_cells -flat] {

@@ -97,6 +97,7 @@ global_route -start_incremental
 set flops {}
 set boundary {}
 set cone_cells {}
+set recone {}
 set channel [open $::env(ECO_CONES)]
 while {[gets $channel line] >= 0} {
   if {[string match #* $line] || [string trim $line] eq ""} continue
@@ -104,6 +105,7 @@ while {[gets $channel line] >= 0} {
     flop { dict set flops [lindex $line 1] [lrange $line 2 end] }
     boundary { dict set boundary [lindex $line 1] [lrange $line 2 end] }
     cell { lappend cone_cells [lrange $line 1 end] }
+    recone { dict set recone [lindex $line 1] [lindex $line 2] }
     removed { utl::error FLW 804 "eco_status: the new netlist has no register [lindex $line 1]" }
     default { utl::error FLW 805 "eco_status: cannot read the line: $line" }
   }
@@ -184,6 +186,21 @@ dict for {inst net} $flop_d {
 set cone_count [expr {[llength $added] - [dict size $flops]}]
 utl::info FLW 811 "eco_status: [dict size $flops] flops and $cone_count cone cells added"
 
+# Released registers on the recone list move their D pins to the copied cones. The released gates
+# that fed only them are left without a load and go below.
+set recone_d_pins {}
+dict for {name net} $recone {
+  if {![dict exists $nets $net]} {
+    utl::error FLW 822 "eco_status: $name has no D cone"
+  }
+  set iterm [[find_inst $name] findITerm D]
+  touch [$iterm getNet]
+  $iterm disconnect
+  connect [$iterm getInst] D [dict get $nets $net]
+  lappend recone_d_pins [[$iterm getInst] getName]/D
+}
+utl::info FLW 823 "eco_status: [dict size $recone] released registers on cones of the new netlist"
+
 # read-data stage
 # D becomes the old D, or CLIP_COUNT at 0x00D, or the two sticky bits in STATUS[9:8] at 0x001, outside
 # reset. The flops hold inverted values on QN, so the selects are decoded from QN and kept low-active.
@@ -230,7 +247,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
   $iterm disconnect
   set master [expr {[llength $terms] == 1 ? "OR2x2_ASAP7_75t_$vt" : "OR3x1_ASAP7_75t_$vt"}]
   connect [find_inst "u_regport.reg_rdata\[$bit\]\$_DFF_P_"] D [gate $master [concat [list $old_d] $terms]]
-  lappend read_d_pins [$iterm getInst]/D
+  lappend read_d_pins [[$iterm getInst] getName]/D
 }
 utl::info FLW 812 "eco_status: read-data stage of [expr {[llength $added] - $cone_count - [dict size $flops]}] cells"
 
@@ -500,6 +517,7 @@ close $record
 
 # Cells left without a load by the edit go, with whatever fed only them.
 set removed 0
+set removed_names {}
 while 1 {
   set idle {}
   dict for {inst -} [idle_cells] {
@@ -513,11 +531,25 @@ while 1 {
       touch [$iterm getNet]
     }
     utl::info FLW 820 "eco_status: [$inst getName] has no load and goes"
+    if {[lsearch -exact $added $inst] < 0} {
+      lappend removed_names [$inst getName]
+    }
     set added [lsearch -all -inline -not -exact $added $inst]
     odb::dbInst_destroy $inst
     incr removed
   }
 }
+foreach net [dict keys $touched] {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    dict unset touched $net
+    odb::dbNet_destroy $net
+  }
+}
+set record [open $::env(ECO_OUT)/removed.txt w]
+foreach name [lsort $removed_names] {
+  puts $record [string map {\\ {}} $name]
+}
+close $record
 
 # the endpoints whose paths the edit made or moved, for the timing repair
 set endpoints [open $::env(ECO_ENDPOINTS) w]
@@ -529,7 +561,7 @@ foreach inst $added {
     }
   }
 }
-foreach pin $read_d_pins {
+foreach pin [concat $read_d_pins $recone_d_pins] {
   puts $endpoints "new $pin"
 }
 foreach pin $moved_scan_pins {

@@ -61,10 +61,22 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+def read_patterns(path):
+    """Register name patterns, one a line, with * as the only wildcard."""
+    patterns = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                patterns.append((line, re.compile(".*".join(re.escape(part) for part in line.split("*")))))
+    return patterns
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--old", required=True, help="netlist of the released layout")
+    parser.add_argument("--recone", help="released registers whose next-state cone is copied from the new netlist")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -86,10 +98,19 @@ def main():
         if not re.match(r"^DFF[HL]QNx[123]_ASAP7_75t_", new_cells[name][0]):
             sys.exit(f"eco_cones: new register {name} is a {new_cells[name][0]}, which has no scan twin")
 
+    # Released registers named in the recone list take their whole D cone from the new netlist.
+    recone = []
+    for text, pattern in read_patterns(args.recone) if args.recone else []:
+        matched = sorted(name for name in old_registers & set(new_cells)
+                         if is_register(new_cells[name][0]) and pattern.fullmatch(name.split("$", 1)[0]))
+        if not matched:
+            sys.exit(f"eco_cones: no register of both netlists matches {text}")
+        recone.extend(name for name in matched if name not in recone)
+
     # walk back from every new D pin to registers, ports and constants
     copied = {}
     boundary = {}
-    pending = [new_cells[name][1].get("D") for name in added]
+    pending = [new_cells[name][1].get("D") for name in added + recone]
     while pending:
         net = pending.pop()
         if net is None or net in copied or net in boundary:
@@ -136,10 +157,13 @@ def main():
             master, pins = new_cells[cell]
             connections = " ".join(f"{pin} {tcl_word(net)}" for pin, net in sorted(pins.items()))
             out.write(f"cell {tcl_word(cell)} {master} {{{connections}}}\n")
+        for name in recone:
+            out.write(f"recone {tcl_word(name)} {tcl_word(new_cells[name][1]['D'])}\n")
         for name in removed:
             out.write(f"removed {tcl_word(name)}\n")
 
-    print(f"eco_cones: {len(added)} new registers, {len(set(copied.values()))} cells in their cones, "
+    print(f"eco_cones: {len(added)} new registers, {len(recone)} released ones taken again, "
+          f"{len(set(copied.values()))} cells in their cones, "
           f"{len(boundary)} boundary nets, {len(removed)} registers gone")
 
 
