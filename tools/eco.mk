@@ -6,7 +6,7 @@ ECO_VARIANT := eco1
 ECO_RESULTS := $(abspath $(ECO_BUILD))/orfs/results/asap7/fde_slice/$(ECO_VARIANT)
 ECO_LOGS := $(abspath $(ECO_BUILD))/orfs/logs/asap7/fde_slice/$(ECO_VARIANT)
 ECO_CHAINS := $(ECO_BUILD)/scan_chains.tsv
-ECO_SCRIPTS := scripts/eco_cones.py flow/eco_status.tcl flow/eco_place.tcl flow/eco_repair.tcl flow/extract.tcl \
+ECO_SCRIPTS := scripts/eco_cones.py flow/eco_recone.txt flow/eco_status.tcl flow/eco_place.tcl flow/eco_repair.tcl flow/extract.tcl \
   flow/timing_report.tcl flow/final_prep.tcl
 # The repair aims at the flow's own margins: 20 ps of setup, as in the tree step, and the 10 ps of hold
 # of the 1.0 hold ECO.
@@ -42,7 +42,7 @@ $(STAMPS)/eco1-layout: $(ECO_NETLIST) $(FLOW_FINAL)/fde_slice.def FORCE
 $(ECO_BUILD)/final/fde_slice.def $(ECO_BUILD)/final/fde_slice.v $(ECO_CHAINS) &: $(STAMPS)/eco1-layout
 	rm -rf $(ECO_BUILD)
 	mkdir -p $(ECO_BUILD)/before $(ECO_BUILD)/edit $(ECO_BUILD)/after $(ECO_RESULTS) $(@D)
-	$(PYTHON) scripts/eco_cones.py --new $(ECO_NETLIST) --old $(FLOW_FINAL)/fde_slice.v -o $(ECO_BUILD)/cones.tcl
+	$(PYTHON) scripts/eco_cones.py --new $(ECO_NETLIST) --old $(FLOW_FINAL)/fde_slice.v --recone flow/eco_recone.txt -o $(ECO_BUILD)/cones.tcl
 	$(call timing_runs,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,$(ECO_BUILD)/before)
 	ECO_START_DB=$(FLOW_RESULTS)/6_final.odb ECO_CONES=$(ECO_BUILD)/cones.tcl $(ECO_ROUTING) \
 	  ECO_CHAINS_IN=$(FLOW_BUILD)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_CHAINS) ECO_ENDPOINTS=$(ECO_BUILD)/endpoints.txt \
