@@ -61,8 +61,8 @@ CELLS_DEF ?= $(FLOW_PLACED_DEF)
 check-cells: $(CELLS_DEF)
 	$(PYTHON) scripts/check_cells.py --def $(CELLS_DEF) --lef $(FLOORPLAN_LEFS) --report $(CHECKS)/cells.txt
 
-# layout picture for the README, from the final DEF
-picture: build/flow/final/fde_slice.def scripts/layout_picture.tcl
+# layout picture for the README, from the routed DEF of RELEASE
+picture: $(CHECK_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath doc/figures/layout.png) \
 	  openroad -gui -exit scripts/layout_picture.tcl > build/picture.log 2>&1 || { tail -5 build/picture.log; exit 1; }
 
