@@ -218,7 +218,7 @@ index 5f56271..6bb9d74 100644
          estimates.append(estimate)
      return output, estimates
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 113b463..e7e7276 100644
+index 113b463..14cd547 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -11,7 +11,8 @@ import numpy as np
@@ -249,7 +249,7 @@ index 113b463..e7e7276 100644
  
  
  # Impulses and tones
-@@ -185,6 +188,82 @@ def build_impulse(word_bits):
+@@ -185,6 +188,98 @@ def build_impulse(word_bits):
                  0.0, np.zeros(length))
  
  
@@ -329,10 +329,26 @@ index 113b463..e7e7276 100644
 +    return Case("single_clip", block_count, Settings(), rows, band_a, [0] * length, 0.0, np.zeros(length))
 +
 +
++def build_near_limit(word_bits):
++    # Bins 0, 64 and 128 alone are turned by the inverse FFT through multiples of 90 degrees only, so from
++    # the second stage on every value is zero or one of the sums Y0 + j^n Y64 + (-1)^n Y128, exactly. The
++    # rows set Y0 = -784 + 783j, Y64 = 32 + 128j and Y128 = -144 - 144j, which makes these -896 + 767j,
++    # -768 + 959j, -960 + 511j and -512 + 895j. Each part is one bit away from the limit, so a stuck bit in
++    # a limit compare of any of those stages reports a clip that the record does not have.
++    block_count = 3
++    length = FRAME * frame_count(block_count)
++    rows = unit_rows()
++    rows[0] = CalibrationRow(-1709, 1703, 1024, 0, 215, 128)
++    rows[64] = CalibrationRow(318, 1301, 1024, 0, 128, 128)
++    rows[128] = CalibrationRow(-1479, -1479, 1024, 0, 128, 128)
++    band_a = periodic_band(length, 280, [(64, 100, 0.0), (128, 100, 0.0)])
++    return Case("near_limit", block_count, Settings(), rows, band_a, [0] * length, 0.0, np.zeros(length))
++
++
  BUILDERS = {
      "workload": build_workload,
      "pilot_low": build_pilot_low,
-@@ -192,6 +271,11 @@ BUILDERS = {
+@@ -192,6 +287,12 @@ BUILDERS = {
      "pilot_reversed": build_pilot_reversed,
      "fullscale": build_fullscale,
      "impulse": build_impulse,
@@ -341,10 +357,11 @@ index 113b463..e7e7276 100644
 +    "twiddle_clip": build_twiddle_clip,
 +    "rotation_clip": build_rotation_clip,
 +    "single_clip": build_single_clip,
++    "near_limit": build_near_limit,
  }
  
  
-@@ -222,12 +306,15 @@ def generate(case, folder, word_bits):
+@@ -222,12 +323,15 @@ def generate(case, folder, word_bits):
      expected = []
      final_estimates = []
      saturations = new_stats()
@@ -361,7 +378,7 @@ index 113b463..e7e7276 100644
          phase, slope = estimates[-1]
          final_estimates.append(phase << 16 | (slope & 0xFFFF))
          saturations.update(stats)
-@@ -247,6 +334,13 @@ def generate(case, folder, word_bits):
+@@ -247,6 +351,13 @@ def generate(case, folder, word_bits):
      write_lines(folder / "expect.hex", expected, 12)
      write_lines(folder / "estimate.hex", final_estimates, 32)
  
@@ -375,7 +392,7 @@ index 113b463..e7e7276 100644
      # Summary on the first candidate
      output, estimates, stats = first_run
      tracked = float_stitch(case.band_a, case.band_b, FIRST_CANDIDATE, case.block_count, case.rows,
-@@ -258,7 +352,8 @@ def generate(case, folder, word_bits):
+@@ -258,7 +369,8 @@ def generate(case, folder, word_bits):
      units = ", ".join(f"{unit} {count}" for unit, count in sorted(stats.items())) or "none"
      print(f"{case.name:10s} W={word_bits} SNR {snr_db(output, tracked):5.1f} dB against the stitch with the "
            f"tracked rotation, {snr_db(output[tail:], ideal[tail:]):5.1f} dB with the true one (second half); "
@@ -412,10 +429,10 @@ index c1eb1ba..de5c036 100644
      assert all(value < 1 << 12 for value in files["expect.hex"])
 diff --git a/tests/model/test_clip.py b/tests/model/test_clip.py
 new file mode 100644
-index 0000000..69171f4
+index 0000000..ad72e02
 --- /dev/null
 +++ b/tests/model/test_clip.py
-@@ -0,0 +1,187 @@
+@@ -0,0 +1,222 @@
 +"""Saturation status: limits, count arithmetic, flush blocks and the clip cases."""
 +
 +import numpy as np
@@ -519,7 +536,7 @@ index 0000000..69171f4
 +# Cases
 +
 +def test_case_status_is_same_for_every_candidate():
-+    for name in ("clip", "square", "twiddle_clip", "rotation_clip", "single_clip"):
++    for name in ("clip", "square", "twiddle_clip", "rotation_clip", "single_clip", "near_limit"):
 +        statuses = {record_clip([result.clip for _, result in case_blocks(name, first_frame)[1]])
 +                    for first_frame in CANDIDATE_FRAMES}
 +        assert statuses == {clip_file(name)}, name
@@ -603,3 +620,38 @@ index 0000000..69171f4
 +        run_slice(case.band_a, case.band_b, first_frame, case.block_count, case.settings, case.rows,
 +                  word_bits=WORD_BITS, stats=stats)
 +        assert stats == {"ifft": 1}, first_frame
++
++
++def one_bit_off(value):
++    """Bit k of a value that is at the limit in every other bit, or None."""
++    low, high = word_limits(WORD_BITS)
++    for k in range(WORD_BITS - 1):
++        if value in (high - (1 << k), low + (1 << k)):
++            return k
++    return None
++
++
++def test_near_limit_case():
++    assert clip_file("near_limit") == ClipStatus()
++    sums = {(-896, 767), (-768, 959), (-960, 511), (-512, 895)}
++    for first_frame in CANDIDATE_FRAMES:
++        case, results = case_blocks("near_limit", first_frame)
++        for estimate, result in results:
++            assert result.clip == BlockClip(False, False, 0), first_frame
++            assert not any(at_limit(value) for blended in blender_values(case, estimate, result)
++                           for value in blended.values()), first_frame
++
++            # every stage from the second on holds the four sums and zero, and nothing else
++            stages = []
++            fft_inverse(result.slots, word_bits=WORD_BITS, stages=stages)
++            for stage in stages[1:]:
++                assert set(stage) == sums | {(0, 0)}, first_frame
++            assert not any(at_limit(value) for stage in stages for value in stage)
++
++            # +895 in the imaginary part of the span-64 twiddle's output
++            assert 895 in {value[1] for value in stages[TWIDDLE_STAGES[2]]}
++
++    # bits 6 to 9 one off the limit, negative in the real part and positive in the imaginary part
++    assert sorted(one_bit_off(re) for re, _ in sums) == [6, 7, 8, 9]
++    assert sorted(one_bit_off(im) for _, im in sums) == [6, 7, 8, 9]
++    assert all(re < 0 < im for re, im in sums)
