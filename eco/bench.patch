@@ -22,7 +22,7 @@ index bf3dd85..a447450 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/fde_tb.sv b/tb/fde_tb.sv
-index 034d2a9..d0dc454 100644
+index 034d2a9..a6cb818 100644
 --- a/tb/fde_tb.sv
 +++ b/tb/fde_tb.sv
 @@ -24,6 +24,7 @@ module fde_tb;
@@ -343,7 +343,7 @@ index 034d2a9..d0dc454 100644
    endtask
  
    task automatic test_reset_mem();
-@@ -1570,6 +1762,310 @@ module fde_tb;
+@@ -1570,6 +1762,318 @@ module fde_tb;
      full_record("stop after 3 blocks", 1'b0, 1'b0, -0.25, 3);
    endtask
  
@@ -521,6 +521,14 @@ index 034d2a9..d0dc454 100644
 +      fail("case single_clip: the model's record must set output_clip alone, with one sample in one block");
 +    full_record("single_clip", 1'b0, 1'b0, 0.3, case_blocks);
 +    probe_set_cycle(OUTPUT_CLIP, "single_clip");
++
++    // Every inverse-FFT stage from the second on holds parts one bit away from the limit, and nothing
++    // reaches it, so both bits and both counts must stay 0.
++    load_case("near_limit");
++    apply_config(1'b0);
++    if (clip_expect[0][0] !== 1'b0 || clip_expect[1][0] !== 1'b0 || clip_expect[2][31:0] !== 32'h0)
++      fail("case near_limit: the model's record sets a clip bit or a count");
++    full_record("near_limit", 1'b0, 1'b0, 0.3, case_blocks);
 +  endtask
 +
 +  // last block count short of the whole record after which the flush carries kept samples at the limit
@@ -654,7 +662,7 @@ index 034d2a9..d0dc454 100644
    // In scan mode the register port's outputs move only with a rising edge of scan_clk.
    realtime scan_rise_time;
    int      scan_port_changes;
-@@ -1739,15 +2235,14 @@ module fde_tb;
+@@ -1739,15 +2243,14 @@ module fde_tb;
        end
        "framing":
          test_framing();
