@@ -218,7 +218,7 @@ index 5f56271..6bb9d74 100644
          estimates.append(estimate)
      return output, estimates
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 113b463..14cd547 100644
+index 113b463..a7ec625 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -11,7 +11,8 @@ import numpy as np
@@ -249,7 +249,7 @@ index 113b463..14cd547 100644
  
  
  # Impulses and tones
-@@ -185,6 +188,98 @@ def build_impulse(word_bits):
+@@ -185,6 +188,112 @@ def build_impulse(word_bits):
                  0.0, np.zeros(length))
  
  
@@ -345,10 +345,24 @@ index 113b463..14cd547 100644
 +    return Case("near_limit", block_count, Settings(), rows, band_a, [0] * length, 0.0, np.zeros(length))
 +
 +
++def build_flush_tag(word_bits):
++    # The inverse FFT's clip flags skip elements tagged as flush, and a wrong tag on the span-32 butterfly
++    # hides the even positions 224 to 254 of streams 8 and 9 and 160 to 190 of stream 10. With this tone,
++    # F0 4 has one value at the limit in the whole record, stream 10 at position 182, and nothing else that
++    # output_clip looks at. Other candidates clip elsewhere, so clip.hex holds F0 4, the one the bench pairs.
++    block_count = 1
++    length = FRAME * frame_count(block_count)
++    rows = unit_rows()
++    rows[3] = CalibrationRow(1924, 0, 1024, 0, 144, 128)
++    band_a = periodic_band(length, 0, [(3, 480, np.pi / 2)])
++    return Case("flush_tag", block_count, Settings(), rows, band_a, [0] * length, 0.0, np.zeros(length),
++                clip_by_candidate=True)
++
++
  BUILDERS = {
      "workload": build_workload,
      "pilot_low": build_pilot_low,
-@@ -192,6 +287,12 @@ BUILDERS = {
+@@ -192,6 +301,13 @@ BUILDERS = {
      "pilot_reversed": build_pilot_reversed,
      "fullscale": build_fullscale,
      "impulse": build_impulse,
@@ -358,10 +372,11 @@ index 113b463..14cd547 100644
 +    "rotation_clip": build_rotation_clip,
 +    "single_clip": build_single_clip,
 +    "near_limit": build_near_limit,
++    "flush_tag": build_flush_tag,
  }
  
  
-@@ -222,12 +323,15 @@ def generate(case, folder, word_bits):
+@@ -222,12 +338,15 @@ def generate(case, folder, word_bits):
      expected = []
      final_estimates = []
      saturations = new_stats()
@@ -378,7 +393,7 @@ index 113b463..14cd547 100644
          phase, slope = estimates[-1]
          final_estimates.append(phase << 16 | (slope & 0xFFFF))
          saturations.update(stats)
-@@ -247,6 +351,13 @@ def generate(case, folder, word_bits):
+@@ -247,6 +366,13 @@ def generate(case, folder, word_bits):
      write_lines(folder / "expect.hex", expected, 12)
      write_lines(folder / "estimate.hex", final_estimates, 32)
  
@@ -392,7 +407,7 @@ index 113b463..14cd547 100644
      # Summary on the first candidate
      output, estimates, stats = first_run
      tracked = float_stitch(case.band_a, case.band_b, FIRST_CANDIDATE, case.block_count, case.rows,
-@@ -258,7 +369,8 @@ def generate(case, folder, word_bits):
+@@ -258,7 +384,8 @@ def generate(case, folder, word_bits):
      units = ", ".join(f"{unit} {count}" for unit, count in sorted(stats.items())) or "none"
      print(f"{case.name:10s} W={word_bits} SNR {snr_db(output, tracked):5.1f} dB against the stitch with the "
            f"tracked rotation, {snr_db(output[tail:], ideal[tail:]):5.1f} dB with the true one (second half); "
@@ -429,10 +444,10 @@ index c1eb1ba..de5c036 100644
      assert all(value < 1 << 12 for value in files["expect.hex"])
 diff --git a/tests/model/test_clip.py b/tests/model/test_clip.py
 new file mode 100644
-index 0000000..ad72e02
+index 0000000..c55fa72
 --- /dev/null
 +++ b/tests/model/test_clip.py
-@@ -0,0 +1,222 @@
+@@ -0,0 +1,241 @@
 +"""Saturation status: limits, count arithmetic, flush blocks and the clip cases."""
 +
 +import numpy as np
@@ -655,3 +670,22 @@ index 0000000..ad72e02
 +    assert sorted(one_bit_off(re) for re, _ in sums) == [6, 7, 8, 9]
 +    assert sorted(one_bit_off(im) for _, im in sums) == [6, 7, 8, 9]
 +    assert all(re < 0 < im for re, im in sums)
++
++
++def test_flush_tag_case():
++    assert clip_file("flush_tag") == ClipStatus(0, 1, 0)
++    case, results = case_blocks("flush_tag", FIRST_CANDIDATE)
++    assert case.clip_by_candidate and len(results) == 1
++    estimate, result = results[0]
++    assert result.clip == BlockClip(False, True, 0)
++    assert not any(at_limit(value) for blended in blender_values(case, estimate, result)
++                   for value in blended.values())
++
++    # one value at the limit in the whole record, a sum of the span-64 butterfly (stream 10) at an even
++    # position that leaves it with the span-32 butterfly's flush tag of the next block
++    stages = []
++    fft_inverse(result.slots, word_bits=WORD_BITS, stages=stages)
++    limits = [(stage, position) for stage, values in enumerate(stages) for position, value in enumerate(values)
++              if at_limit(value)]
++    assert limits == [(9, 182)]
++    assert stages[9][182][0] in word_limits(WORD_BITS) or stages[9][182][1] in word_limits(WORD_BITS)
