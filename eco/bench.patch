@@ -22,7 +22,7 @@ index bf3dd85..a447450 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/fde_tb.sv b/tb/fde_tb.sv
-index 034d2a9..a6cb818 100644
+index 034d2a9..80605d9 100644
 --- a/tb/fde_tb.sv
 +++ b/tb/fde_tb.sv
 @@ -24,6 +24,7 @@ module fde_tb;
@@ -343,7 +343,7 @@ index 034d2a9..a6cb818 100644
    endtask
  
    task automatic test_reset_mem();
-@@ -1570,6 +1762,318 @@ module fde_tb;
+@@ -1570,6 +1762,326 @@ module fde_tb;
      full_record("stop after 3 blocks", 1'b0, 1'b0, -0.25, 3);
    endtask
  
@@ -529,6 +529,14 @@ index 034d2a9..a6cb818 100644
 +    if (clip_expect[0][0] !== 1'b0 || clip_expect[1][0] !== 1'b0 || clip_expect[2][31:0] !== 32'h0)
 +      fail("case near_limit: the model's record sets a clip bit or a count");
 +    full_record("near_limit", 1'b0, 1'b0, 0.3, case_blocks);
++
++    // One block whose only value at the limit leaves the span-32 butterfly with the next block's flush
++    // tag, so output_clip is set only if that tag is right. clip.hex holds F0 4, the frame that pairs here.
++    load_case("flush_tag");
++    apply_config(1'b0);
++    if (clip_expect[0][0] !== 1'b0 || clip_expect[1][0] !== 1'b1 || clip_expect[2][31:0] !== 32'h0)
++      fail("case flush_tag: the model's record must set output_clip alone, with no count");
++    full_record("flush_tag", 1'b0, 1'b0, 0.3, case_blocks);
 +  endtask
 +
 +  // last block count short of the whole record after which the flush carries kept samples at the limit
@@ -662,7 +670,7 @@ index 034d2a9..a6cb818 100644
    // In scan mode the register port's outputs move only with a rising edge of scan_clk.
    realtime scan_rise_time;
    int      scan_port_changes;
-@@ -1739,15 +2243,14 @@ module fde_tb;
+@@ -1739,15 +2251,14 @@ module fde_tb;
        end
        "framing":
          test_framing();
