@@ -270,8 +270,9 @@ SRAM figures rest on their Liberty views and the specified 1.5 mW each, so the b
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the routed database into ``build/handoff/``, and each view can also be built
-alone by its path.
+``make handoff`` builds every view of release 1.1 from the ECO's routed database into ``build/handoff/1.1/``, and
+``make handoff RELEASE=1.0`` those of release 1.0 into ``build/handoff/1.0/``. Each view can also be built alone by
+its path.
 
 .. list-table::
    :header-rows: 1
@@ -282,32 +283,32 @@ alone by its path.
      - Command
    * - ``fde_slice.gds``
      - layout, merged with the standard cells and the SRAM macros
-     - ``make build/handoff/fde_slice.gds``
+     - ``make build/handoff/1.1/fde_slice.gds``
    * - ``fde_slice.lef``
      - abstract: outline, pins, obstructions on every metal layer, supply pins on M9
-     - ``make build/handoff/fde_slice.lef``
+     - ``make build/handoff/1.1/fde_slice.lef``
    * - ``fde_slice_ss.lib``, ``fde_slice_ff.lib``
      - late timing models of functional mode at SS (0.63 V, 100 C) and FF, each from a session with only that
        corner and mode
-     - ``make build/handoff/fde_slice_ss.lib``, and the same for ``_ff``
+     - ``make build/handoff/1.1/fde_slice_ss.lib``, and the same for ``_ff``
    * - ``fde_slice_shift_ss.lib``, ``fde_slice_shift_ff.lib``
      - late timing models of shift mode at SS and FF
-     - ``make build/handoff/fde_slice_shift_ss.lib``, and the same for ``_ff``
+     - ``make build/handoff/1.1/fde_slice_shift_ss.lib``, and the same for ``_ff``
    * - ``*_early.lib`` beside each of the four
      - early view of the same model, for hold
      - built with its late view
    * - ``fde_slice.v``
      - routed netlist with the SRAMs as macro instances, without fill, tap and decap cells
-     - ``make build/handoff/fde_slice.v``
+     - ``make build/handoff/1.1/fde_slice.v``
    * - ``fde_slice.spef``
      - extracted parasitics of the routed block, one set for every corner
-     - ``make build/handoff/fde_slice.spef``
+     - ``make build/handoff/1.1/fde_slice.spef``
    * - ``fde_slice_func.sdc``, ``fde_slice_shift.sdc``
      - the block's constraints in each mode, with the port budgets' reference registers named
-     - ``make build/handoff/fde_slice_func.sdc``, and the same for ``_shift``
+     - ``make build/handoff/1.1/fde_slice_func.sdc``, and the same for ``_shift``
    * - ``fde_slice_lanes.txt``
      - per-lane data-to-clock arrival at the capture flops, at SS and FF
-     - ``make build/handoff/fde_slice_lanes.txt``
+     - ``make build/handoff/1.1/fde_slice_lanes.txt``
 
 The Liberty views model the block from its ports and leave out the paths inside it. The chip reads each late view
 with ``read_liberty -max`` and its early view with ``read_liberty -min``, and sets a derate of 1.0 on the block's
