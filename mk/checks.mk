@@ -21,6 +21,8 @@ RELEASE ?= 1.1
 RELEASE_DEF_1.0 := build/flow/final/fde_slice.def
 RELEASE_DEF_1.1 := build/eco1/layout/final/fde_slice.def
 RELEASE_CHAINS_1.0 := build/flow/scan_chains.tsv
+RELEASE_STAMPS_1.0 :=
+RELEASE_STAMPS_1.1 := eco1-source eco1-synth eco1-layout
 RELEASE_CHAINS_1.1 := build/eco1/layout/scan_chains.tsv
 ifeq ($(RELEASE_DEF_$(RELEASE)),)
 $(error RELEASE is 1.0 or 1.1, not $(RELEASE))
@@ -248,4 +250,5 @@ INTEGRATION_TABLES := doc/integration_tables.rst
 .PHONY: integration-tables
 integration-tables: $(CHECK_DEF) $(RELEASE_CHAINS_$(RELEASE)) scripts/integration_tables.py
 	$(PYTHON) scripts/integration_tables.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --chains $(RELEASE_CHAINS_$(RELEASE)) \
-	  --clocks $(CHECKS)/clocks_SS.txt $(CHECKS)/clocks_FF.txt --stamps $(STAMPS) --out $(INTEGRATION_TABLES)
+	  --clocks $(CHECKS)/clocks_SS.txt $(CHECKS)/clocks_FF.txt --stamps $(STAMPS) --more-stamps $(RELEASE_STAMPS_$(RELEASE)) \
+  --out $(INTEGRATION_TABLES)

@@ -346,10 +346,10 @@ def digest(path):
         return hashlib.file_digest(handle, "sha256").hexdigest()
 
 
-def layout_commit(stamps, design):
+def layout_commit(stamps, design, more_stamps=()):
     """Last commit of the checkout files that the layout steps' stamps list, which must all be unchanged."""
     sources = set()
-    for name in LAYOUT_STAMPS:
+    for name in LAYOUT_STAMPS + list(more_stamps):
         stamp = Path(stamps) / name
         for line in read_file(stamp, "stamp").splitlines():
             if line.startswith(("target ", "settings ")):
@@ -360,8 +360,9 @@ def layout_commit(stamps, design):
             if not Path(path).is_file() or digest(path) != value:
                 raise InputError(f"{path} has changed since the layout was built, run make final")
             sources.add(path)
-    if Path(design).stat().st_mtime < (Path(stamps) / "final").stat().st_mtime:
-        raise InputError(f"{design} is older than its stamp, run make final")
+    last = (list(more_stamps) or ["final"])[-1]
+    if Path(design).stat().st_mtime < (Path(stamps) / last).stat().st_mtime:
+        raise InputError(f"{design} is older than its stamp {last}, run make again")
 
     changed = subprocess.run(["git", "status", "--porcelain", "--", *sorted(sources)],
                              capture_output=True, text=True)
@@ -470,11 +471,13 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--stamps", help="stamp folder; the commit is that of the layout's sources")
     source.add_argument("--commit", help="name this commit instead")
+    parser.add_argument("--more-stamps", nargs="*", default=[],
+                        help="stamps of later steps on that layout, such as an ECO's, the last one that of the DEF")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     try:
-        commit = arguments.commit or layout_commit(arguments.stamps, arguments.design)
+        commit = arguments.commit or layout_commit(arguments.stamps, arguments.design, arguments.more_stamps)
         layout = read_def(arguments.design)
         clocks = {corner: read_clocks(path, corner, arguments.design)
                   for corner, path in zip(CORNERS, arguments.clocks)}
