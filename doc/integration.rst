@@ -13,6 +13,24 @@ each names the commit whose layout it describes. After a layout is rebuilt we ru
 ``make check-clocks CORNER=FF`` and then ``make integration-tables``, which fails rather than write a table from a
 missing or stale input.
 
+Release 1.1
+===========
+
+Release 1.1 adds the saturation status (``STATUS`` bits 8 and 9 and ``CLIP_COUNT`` at 0x00D, interface specification,
+section Saturation status) as an ECO on release 1.0's routed database. For the chip:
+
+- The outline, the pins, their order and the supply pins are unchanged. Release 1.1's abstract is byte for byte
+  release 1.0's, which ``make check-lef`` holds in every sign-off run, so a chip floorplanned with 1.0's LEF needs
+  no change.
+- The clock trees are 1.0's, with 57 flops added on ``core_clk`` leaves. ``core_clk`` insertion at the latest
+  register is 228.9 ps (1.0: 228.7 ps) and its skew 23.7 ps, as in the tables below.
+- The register map gains the two sticky bits and ``CLIP_COUNT``. Software that never reads them sees release 1.0's
+  behaviour, since both bits read 0 unless a record clips and 0x00D read 0 in release 1.0.
+- The 57 new flops are on scan chains 5 to 9, so those chains are longer, and the tester's shift count follows the
+  longest chain (table below).
+- The timing views, netlist, SPEF and SDC come from the ECO's database and must replace 1.0's. Their agreement with
+  the flat block is under Hand-off views.
+
 Outline and pins
 ================
 
@@ -309,6 +327,12 @@ its path.
    * - ``fde_slice_lanes.txt``
      - per-lane data-to-clock arrival at the capture flops, at SS and FF
      - ``make build/handoff/1.1/fde_slice_lanes.txt``
+
+``make check-model`` compares each view with the flat routed block, port group by port group, and on release 1.1's
+layout every one of the 80 rows agrees within 2 ps (build/checks/1.1/models.txt). Hold from the inputs is no
+longer optimistic (model less flat 0.0 to -0.1 ps). Setup stays up to 1.5 ps optimistic from the receive lanes and
+``cap_in`` at SS (0.4 to 0.7 ps at FF) and up to 1.0 ps to the outputs, so the chip keeps 1.5 ps of setup margin at
+the block's inputs and 1.0 ps at its outputs when it times from the views.
 
 The Liberty views model the block from its ports and leave out the paths inside it. The chip reads each late view
 with ``read_liberty -max`` and its early view with ``read_liberty -min``, and sets a derate of 1.0 on the block's
