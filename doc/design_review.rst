@@ -184,7 +184,7 @@ written.
      - serious
      - Every flag is qualified by its own stage's valid and by not flush, and every flag flop is reset.
      - ``test=reset_core`` (a core reset while a record clips, a read in the first cycle after the reset ends),
-       ``test=fullscale`` (both bits cleared in engine-idle gaps stay clear), fault ``flag_without_valid``
+       ``test=fullscale`` (both bits cleared in engine-idle gaps stay clear), fault ``ifft_flag_without_valid``
    * - E2
      - Bin 40 with a weight of 1.9 saturates at the weight stage and again at the doubled two-band sum 25 cycles
        later, in both parts. Separate flags reaching one counter add 2 to 4 for one bin.

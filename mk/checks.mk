@@ -238,7 +238,7 @@ signoff:
 
 # Release 1.1 keeps release 1.0's abstract, so its LEF must equal 1.0's.
 check-lef:
-	if cmp build/handoff/1.0/fde_slice.lef build/handoff/1.1/fde_slice.lef; then \
+	@if cmp build/handoff/1.0/fde_slice.lef build/handoff/1.1/fde_slice.lef; then \
 	  echo "lef: PASS, release 1.1's abstract equals release 1.0's"; \
 	else echo "lef: FAIL, release 1.1's abstract differs from release 1.0's"; exit 1; fi
 

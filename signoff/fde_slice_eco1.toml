@@ -150,13 +150,13 @@ reason = "FIFO words, read only after the synchronized write pointer shows them 
 
 # design hazards of the ECO, planted in the patched copy of the sources, each caught by the bench
 [[fault]]
-name = "flag_without_valid"
-build = "python3 tests/faults/eco1_plant.py build/eco1/src tests/faults/eco1/flag_without_valid.patch"
+name = "ifft_flag_without_valid"
+build = "python3 tests/faults/eco1_plant.py build/eco1/src tests/faults/eco1/ifft_flag_without_valid.patch"
 fails = "bench"
 
 [[fault]]
-name = "flush_blocks_counted"
-build = "python3 tests/faults/eco1_plant.py build/eco1/src tests/faults/eco1/flush_blocks_counted.patch"
+name = "counts_take_flush_blocks"
+build = "python3 tests/faults/eco1_plant.py build/eco1/src tests/faults/eco1/counts_take_flush_blocks.patch"
 fails = "bench"
 
 [[fault]]
