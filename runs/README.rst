@@ -222,6 +222,46 @@ whose record gave the area another way shows "not kept".
      - 0
      - 8,974
      - `Saturation-status ECO on the routed 1.0 database <eco_trial.rst>`_
+   * - eco-1.1-recone
+     - 3994f6f
+     - ECO layout with the angle multiplier taken again; equiv, rtl, frozen, goals, timing
+     - +45.4
+     - 0
+     - +11.1
+     - n/a
+     - 0
+     - 8,973
+     - `Saturation-status ECO on the routed 1.0 database <eco_trial.rst>`_
+   * - mutants-1.1
+     - 323732e
+     - mutant check of ``fde_slice_eco1``, default draw and seeds 1 and 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Surviving mutants of release 1.1 <mutants_1.1.rst>`_
+   * - eco1-record
+     - 90c12b9
+     - sign-off of ``fde_slice_eco1`` without decks, mutants and faults, with ``--record``
+     - +45.4
+     - 0
+     - +11.1
+     - n/a
+     - 0
+     - 8,973
+     - figures in ``signoff.csv``
+   * - model-hold
+     - 0b6ba39
+     - hand-off views of release 1.0 with the hold fixes, model check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Hand-off views and their checks <handoff_views.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
