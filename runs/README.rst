@@ -213,7 +213,7 @@ whose record gave the area another way shows "not kept".
      - n/a
      - `Review draws <review_draws.rst>`_
    * - eco-1.1
-     - 787a512
+     - cae5ffc
      - ECO layout, sign-off timing and frozen (equiv undecided)
      - +45.4
      - 0
@@ -223,7 +223,7 @@ whose record gave the area another way shows "not kept".
      - 8,974
      - `Saturation-status ECO on the routed 1.0 database <eco_trial.rst>`_
    * - eco-1.1-recone
-     - 3994f6f
+     - e31861d
      - ECO layout with the angle multiplier taken again; equiv, rtl, frozen, goals, timing
      - +45.4
      - 0

@@ -6,7 +6,7 @@ registers from the synthesized netlist of the patched sources, adds one AND-OR s
 ``u_regport.reg_rdata[31:0]``, places the new cells with every released cell locked, puts the new flops on
 ``core_clk`` leaves and into the scan chains, repairs timing and routes the touched nets. The angle stage's product
 register takes its whole multiplier from the new netlist as well (see below). The figures below come from ``make
-eco1-layout FLOW_CPUS=4-7 FLOW_THREADS=4`` at commit 9ea0ec5, on the ECO netlist with sha256 ``fbc776de1403``
+eco1-layout FLOW_CPUS=4-7 FLOW_THREADS=4`` at commit a4ec9ca, on the ECO netlist with sha256 ``fbc776de1403``
 (48,934 cells), followed by the shift simulation and the sign-off runs below. The stage takes about 4 minutes on
 four cores.
 
@@ -231,7 +231,7 @@ register is loaded only on a register read, a table read or a reset, table addre
 Repeatability
 -------------
 
-The stage was run twice from an empty build folder at commit 9ea0ec5, once in ``build/eco1/layout`` and once in
+The stage was run twice from an empty build folder at commit a4ec9ca, once in ``build/eco1/layout`` and once in
 ``build/eco1/repeat`` (``ECO_BUILD=build/eco1/repeat``). Both runs wrote the same files::
 
   ded218cb1acd364f7cd87841db3b0ce9fb5f16a008129b4a9b78465df1ada611  build/eco1/layout/final/fde_slice.def
