@@ -1,6 +1,7 @@
 # Netlist simulations: scan shift through every chain, control outputs after reset
 
 POPPY ?= poppy
+FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIM_THREADS ?= 4
 
