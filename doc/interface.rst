@@ -569,7 +569,8 @@ Performance
      - 719.93 MS/s over 13 blocks (bench run ``test=workload``)
    * - output rate, both bands at 748.8 MS/s
      - 748.8 MS/s (goal at least 748)
-     - 748.88 MS/s, no sample lost (bench run ``test=capacity``)
+     - 748.88 MS/s in release 1.0 and 748.65 MS/s in release 1.1, whose bench reads ``CLIP_COUNT`` after each start,
+       no sample lost (bench run ``test=capacity``)
    * - engine capacity
      - 192 samples per 256 ``core_clk`` cycles
      - to be measured
