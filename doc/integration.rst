@@ -341,4 +341,5 @@ block's pin, with the clock trees folded into the arcs. How they were written an
 block is in the run record "Hand-off views and their checks". For flat timing, the chip reads
 the netlist and the SPEF instead. At each release the per-lane report is committed as ``runs/lanes_<commit>.txt``,
 named by the commit of the layout it measures. For release 1.0 it is `runs/lanes_ec576a1.txt
-<../runs/lanes_ec576a1.txt>`_, which gives every lane's data-to-clock arrival at SS and FF.
+<../runs/lanes_ec576a1.txt>`_ and for release 1.1 `runs/lanes_dd58a86.txt <../runs/lanes_dd58a86.txt>`_, which give
+every lane's data-to-clock arrival at SS and FF. The ECO does not touch the receive lanes, and the two reports agree.
