@@ -262,6 +262,26 @@ whose record gave the area another way shows "not kept".
      - n/a
      - n/a
      - `Hand-off views and their checks <handoff_views.rst>`_
+   * - release-1.1
+     - 6cdca9a
+     - both releases from an empty build, ``--release``: SIGNOFF PASS for each
+     - +45.4
+     - 0
+     - +11.1
+     - 34 edges (adjusted, 1.0)
+     - 0
+     - 8,973
+     - `Release 1.1 <release_1.1.rst>`_
+   * - drc-1.1
+     - 6cdca9a
+     - DRC, ten seeds on release 1.1's layout besides the release draw
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `Release 1.1 <release_1.1.rst>`_, section Mutants, faults and DRC
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
