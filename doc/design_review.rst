@@ -216,7 +216,7 @@ written.
      - serious
      - The ECO configuration's mutant check runs on its default draw and two other seeds before the release, and
        each survivor gets a better test.
-     - run record "Release 1.1", section Mutants
+     - run records "Surviving mutants of release 1.1" and "Release 1.1" (section Mutants, faults and DRC)
    * - E6
      - An inserted scan link feeds an old flop's scan input, where release 1.0 had one link in four between clock
        leaves under the 15 ps hold margin, and old drivers take the copied cones' loads against +45.3 ps of setup.

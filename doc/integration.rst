@@ -328,8 +328,8 @@ its path.
      - per-lane data-to-clock arrival at the capture flops, at SS and FF
      - ``make build/handoff/1.1/fde_slice_lanes.txt``
 
-``make check-model`` compares each view with the flat routed block, port group by port group, and on release 1.1's
-layout every one of the 80 rows agrees within 2 ps (build/checks/1.1/models.txt). Hold from the inputs is no
+``make check-model`` compares each view with the flat routed block, port group by port group, and in the release 1.1
+run (run record "Release 1.1") every one of the 80 rows agreed within 2 ps, the largest difference being 1.5 ps. Hold from the inputs is no
 longer optimistic (model less flat 0.0 to -0.1 ps). Setup stays up to 1.5 ps optimistic from the receive lanes and
 ``cap_in`` at SS (0.4 to 0.7 ps at FF) and up to 1.0 ps to the outputs, so the chip keeps 1.5 ps of setup margin at
 the block's inputs and 1.0 ps at its outputs when it times from the views.
