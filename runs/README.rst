@@ -274,7 +274,7 @@ whose record gave the area another way shows "not kept".
      - `Release 1.1 <release_1.1.rst>`_
    * - drc-1.1
      - 6cdca9a
-     - DRC, ten seeds on release 1.1's layout besides the release draw
+     - DRC, twelve seeds on release 1.1's layout besides the release draw
      - n/a
      - n/a
      - n/a

@@ -125,16 +125,18 @@ release run::
   seed 13   0           28,129
   seed 16   0           28,676
   seed 21   0           28,211
+  seed 23   0           28,088
+  seed 34   0           30,104
   seed 36   0           28,536
   seed 43   0           28,306
   seed 45   0           29,642
   seed 80   0           28,799
 
 ``python3 scripts/drc_windows.py`` over the release run's draw and the seed draws that kept their window layouts
-(6, 7, 13, 16, 21, 36, 43, 45, 80) counts 203 of 242 windows; seed 1's layouts were deleted after its run, and the
-places read from them before that add 3, so 206 windows of the 1.1 layout were checked, all clean. Of the 36 not
-reached, 21 are picked by some seed between 1 and 80 (for example 23, 34, 74 and 8), and those draws did not finish
-in time. The other 15 are picked by no seed from 1 to 80: (4,8), (4,10), (7,10), (12,7), (12,9), (13,7), (14,7),
+(6, 7, 13, 16, 21, 23, 34, 36, 43, 45 and 80) counts 210 of 242 windows. Seed 1's layouts were deleted after its
+run, and the places read from them before that add 2, so 212 windows of the 1.1 layout were checked, all clean. Of
+the 30 not reached, 15 are picked by some seed between 1 and 80 (seeds 35, 50, 57, 58, 59, 62, 70 and 74 among
+them), and those draws were not run for time. The other 15 are picked by no seed from 1 to 80: (4,8), (4,10), (7,10), (12,7), (12,9), (13,7), (14,7),
 (14,8), (14,9), (14,10), (16,10), (18,8), (20,8), (20,9) and (20,10), counted in columns and rows from the south-west.
 Each lies 44 to 100% under the SRAM row, whose macros are black boxes in DRC. Whether the command leaves such
 windows out of its draw, or our placement moves a partly covered one onto its neighbour, was not settled.
@@ -144,7 +146,7 @@ which places some windows in the wrong cell.
 What failed or went unchecked
 -----------------------------
 
-- The DRC deck checked 206 of the 1.1 layout's 242 windows, not all: 21 need further seeds, and 15 are picked by no
+- The DRC deck checked 212 of the 1.1 layout's 242 windows, not all: 15 need further seeds, and 15 are picked by no
   seed from 1 to 80 (above). 29,125 markers in 13 rules that stock blocks break as well were not judged. The SRAMs
   are black boxes in DRC and LVS, and their power rests on their views.
 - The register proof left 929 compare points to random cycles.
