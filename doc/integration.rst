@@ -9,9 +9,9 @@ register port, the core clock, the resets and scan enter at the south edge. Port
 interface specification, and these notes cover what the chip has to provide around the block.
 
 The tables of pins, supply pins, SRAMs, clock insertion and scan chains are generated from the routed layout, and
-each names the commit whose layout it describes. After a layout is rebuilt we run ``make check-clocks CORNER=SS``,
-``make check-clocks CORNER=FF`` and then ``make integration-tables``, which fails rather than write a table from a
-missing or stale input.
+each names the commit whose layout it describes. After a layout is rebuilt, ``make check-clocks CORNER=SS`` and
+``make check-clocks CORNER=FF`` are run and then ``make integration-tables``, which fails rather than write a table
+from a missing or stale input.
 
 Release 1.1
 ===========
@@ -210,8 +210,8 @@ Resets
 Each domain has its own asynchronous active-low reset, synchronized inside the block. A reset must be held at least 10
 ns with its clock running. That covers four cycles of the slowest clock a reset crosses into, and if the forwarded
 clocks ever run below 400 MHz, a reset must last four of their cycles instead. Every reset can be applied alone, in
-any order and at any time, and the block recovers. At power-up we suggest asserting all four with the clocks running
-and releasing them together. A record is started only after all four are released.
+any order and at any time, and the block recovers. At power-up the chip should assert all four with the clocks running
+and release them together. A record is started only after all four are released.
 
 Counting the domain clock's rising edges after a reset pin changes, with edge 1 the first, the logic is reset from
 edge 3 after assertion, and edge 3 after release is the first that can accept a transfer.

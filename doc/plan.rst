@@ -134,7 +134,7 @@ Numbers
 =======
 
 ``W`` is the internal word length per component, the package parameter ``WORD_BITS``. It was 12 for the first
-synthesis, may be 11 to 14, and is 11, the value whose cell count came nearest 50,000 (see Word length and scaling). All datapath values are two's complement. We use these operators throughout:
+synthesis, may be 11 to 14, and is 11, the value whose cell count came nearest 50,000 (see Word length and scaling). All datapath values are two's complement. These operators are used throughout:
 
 * ``sat_W(v)`` clamps v to [-2^(W-1), 2^(W-1)-1]. Every result stored in a W-bit field passes through it.
 * ``>>>`` is an arithmetic shift right, which rounds toward minus infinity.
@@ -233,8 +233,8 @@ is complex:
        im = sat_W(rnd(x.im*COS[i] - x.re*SIN[i], 13))
 
 Stream position p then carries ``X[bitrev8(p)]/256`` up to rounding. ``COS[i] = round(cos(2 pi i/256)*8192)`` and
-``SIN[i] = round(sin(2 pi i/256)*8192)`` for i = 0 to 63, so ``COS[0]`` is 8192 and no ties occur. For example, at
-q = 0 and p = 69 we get n3 = 5, k1 = 0, k2 = 1 and e = 10.
+``SIN[i] = round(sin(2 pi i/256)*8192)`` for i = 0 to 63, so ``COS[0]`` is 8192 and no ties occur. For example,
+q = 0 and p = 69 give n3 = 5, k1 = 0, k2 = 1 and e = 10.
 
 The q = 0 twiddle (W256) reads the FFT's own twiddle table, a ``fakeram7_64x28`` loaded over the register port with
 the word ``{COS[i], SIN[i]}`` in bits 27:14 and 13:0. A single-port table cannot also feed the q = 1 (W64, e a
@@ -370,13 +370,13 @@ includes blocks 0 to n-1, and block 0 with zero. Each estimate carries the numbe
 and the rotation stage takes the estimate of block n-1 at the first slot of block n, whatever the pilot bins and the
 actual loop latency. Flush blocks neither update nor use an estimate.
 
-We clamp in both directions because the wrap hurts at both ends of the kept span. Discarding 64 outputs leaves room
-for kernel taps 0 to 64. With the bulk delay the kernel sits at 32 +/- h, and a tracked delay of t samples moves it to
-32 - t +/- h. An advance pushes taps below 0, and the last kept outputs then take samples from the block's start. A
-retard pushes taps beyond 64, and the first kept outputs then take samples from the block's end. Take taps 16 to 48
-retarded by 24 samples. They become 40 to 72, and output 64 then needs input -8, which the circular convolution
-replaces with sample 248. The result equals linear convolution only while ``|t| + h <= 32``, and with ``|t| <=
-DELAY_LIMIT/256`` that gives the half-width allowed to calibration, ``h <= 32 - DELAY_LIMIT/256``.
+``SLOPE`` is clamped in both directions because the wrap hurts at both ends of the kept span. Discarding 64 outputs
+leaves room for kernel taps 0 to 64. With the bulk delay the kernel sits at 32 +/- h, and a tracked delay of t
+samples moves it to 32 - t +/- h. An advance pushes taps below 0, and the last kept outputs then take samples from
+the block's start. A retard pushes taps beyond 64, and the first kept outputs then take samples from the block's end.
+Take taps 16 to 48 retarded by 24 samples. They become 40 to 72, and output 64 then needs input -8, which the
+circular convolution replaces with sample 248. The result equals linear convolution only while ``|t| + h <= 32``, and
+with ``|t| <= DELAY_LIMIT/256`` that gives the half-width allowed to calibration, ``h <= 32 - DELAY_LIMIT/256``.
 
 The pilots measure the delay without ambiguity only while ``|d|`` stays under half a turn, that is, for delays under
 ``128/(PILOT2-PILOT1)`` samples, 4 samples at the reset pilots 64 and 96. Software picks the pilot span for the
@@ -676,13 +676,13 @@ scan swap the flops take about 3,100 um2, and the other 41,000 cells at about 0.
 Outline
 -------
 
-At 52% utilization, (7,000 + 2,797)/0.52 = 18,840 um2, which as a 2:1 rectangle is 194.1 by 97.1 um. We round to
-3,600 sites by 360 rows, 194.4 by 97.2 um, which gives 51.8%. The first synthesis corrects the cell area and the
-outline with it.
+At 52% utilization, (7,000 + 2,797)/0.52 = 18,840 um2, which as a 2:1 rectangle is 194.1 by 97.1 um. This is
+rounded to 3,600 sites by 360 rows, 194.4 by 97.2 um, which gives 51.8%. The first synthesis corrects the cell area
+and the outline with it.
 
 The capture bus takes a band along the south edge. Its 257 input pins (``cap_in_data`` and ``cap_in_valid``) sit on
 the west edge inside the band, on M4 (pitch 0.048 um) and M6 (pitch 0.064 um). On every second track that is 18.2
-pins per um, so the pins alone need 14.1 um. We make the band 56 rows, 15.12 um. Its 315 M4 and 236 M6 tracks carry
+pins per um, so the pins alone need 14.1 um. The band is set to 56 rows, 15.12 um. Its 315 M4 and 236 M6 tracks carry
 the 257 bus wires at 47%, which leaves room for local wiring and the ``mem_clk`` trunk. Each stage is 257 scan flops
 and 16 clock gates, 98 um2, which at 60% local density is a column about 11 um wide at its end of the band. With
 repeaters every 60 um or so (three ``BUFx2`` per wire, 56 um2), the band holds about 250 um2 of cells. The band is
@@ -714,8 +714,8 @@ middle of the die and splits equally west and east, padded at the root to reach 
 
 Sign-off holds every register on a port path within 50 ps (5% of 1 ns) of its clock's mean arrival at every corner,
 which an 80 ps skew alone does not ensure. A west end at 262 ps and an east end spread to 338 ps meet both tree targets
-and still leave a register 57 ps from the mean. We therefore build the 514 bus registers and the ``core_clk`` registers
-at ``out_*`` to within 25 ps of their clock's mean at SS and at FF, half of the limit, so the difference between the
+and still leave a register 57 ps from the mean. The 514 bus registers and the ``core_clk`` registers at ``out_*`` are
+therefore built to within 25 ps of their clock's mean at SS and at FF, half of the limit, so the difference between the
 corners has room.
 
 .. list-table:: Port budgets at 1 GHz, counted from the clock's mean arrival at the registers
@@ -763,11 +763,11 @@ raise it. Every lane of a band takes the same swap, so the spread stays as route
 timed on the design with the swaps.
 
 The falling-edge flops get their clock through the branch inverter, about 13 ps after the rising-edge flops at SS and
-5 ps after at FF, so a band's rise and fall centres cannot both sit at 0. We aim the band centre, the mean of its 18
-flops' centres, at 0 and take the choice whose band centre is nearest 0 at the worse of SS and FF. Within 0.5 ps of
-the best, fewer swapped cells win. For example, the routed rxa band of commit e31e7ac sat at +8.5 ps at SS and -0.9 ps
-at FF. An LVT branch buffer delays its capture clocks by 5.0 ps at SS and 2.0 ps at FF, which puts the band at +3.5
-and -2.9 ps.
+5 ps after at FF, so a band's rise and fall centres cannot both sit at 0. The band centre, the mean of its 18 flops'
+centres, is aimed at 0, and the choice taken is the one whose band centre is nearest 0 at the worse of SS and FF.
+Within 0.5 ps of the best, fewer swapped cells win. For example, the routed rxa band of commit e31e7ac sat at +8.5 ps
+at SS and -0.9 ps at FF. An LVT branch buffer delays its capture clocks by 5.0 ps at SS and 2.0 ps at FF, which puts
+the band at +3.5 and -2.9 ps.
 
 A slower Vt only adds delay, and it adds 2.5 to 3.3 times as much at SS as at FF. A band whose data lead the clock by
 more at FF than at SS therefore gets only part of the way: rxb went from -1.9 and -5.8 ps to +1.4 and -4.7 ps. The

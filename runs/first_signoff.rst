@@ -5,8 +5,8 @@ The first routed database (W = 12, flow scripts as they stood after commit a94e1
 routing hooks not yet committed) went through the whole sign-off run, every group, both modes, SS, TT and FF.
 The RTL and the bench vectors were switched to W = 11 while the run was going, so every check that simulates the
 RTL or compares it with the netlist (bench, coverage, mutants, gatesim, power, ir, rtl) compared a W = 12
-netlist with W = 11 sources and says nothing about the design. They are rerun on the W = 11 layout. We keep the
-layout checks, which read only the database and the GDS.
+netlist with W = 11 sources and says nothing about the design. They are rerun on the W = 11 layout. The layout
+checks, which read only the database and the GDS, are kept.
 
 Passed: lock, design, size, structure, crossings, equiv, placement, macros, grid, routing, parasitics, corners,
 clocks, sdc, constrained, exceptions, lvs, drc (49 of 242 windows, 30,071 markers in 13 stock rules, none

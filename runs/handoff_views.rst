@@ -32,7 +32,7 @@ How the timing models are written
 ---------------------------------
 
 The first models, written as OpenSTA's ``write_timing_model`` gives them, disagreed with the flat block by up to
-234 ps. We found five causes and changed the views for each.
+234 ps. Five causes were found, and the views were changed for each.
 
 1. The writer sets the SDC's derates aside, so the arcs had no OCV, and setup from the ports came out 12 to
    23 ps optimistic at SS. The delays now go through an SDF whose min and max are scaled by the early and late
@@ -152,7 +152,7 @@ Hold from the inputs
 --------------------
 
 Hold from the inputs stayed the largest residue on every layout, 1 to 2 ps with the model on the optimistic side.
-We compared one path, ``rxa_data[0]`` to ``u_rx_a.fall_capture[0]`` at SS, between the flat block and the
+One path, ``rxa_data[0]`` to ``u_rx_a.fall_capture[0]`` at SS, was compared between the flat block and the
 session that writes the model with the derated SDF read back. Delays and clock arrival agreed to 0.01 ps, but the
 hold time did not::
 

@@ -27,8 +27,8 @@ Fix
 ---
 
 The ECO swaps the Vt of cells that already sit on the lanes: each band's capture branch buffer (``BUFx6f``), which
-moves the clock of all 18 capture flops, and the first n delay buffers of all nine lanes, which move the data. We
-chose swaps over adding or removing delay buffers because a swap keeps the footprint and pins. No wire moves, no cell
+moves the clock of all 18 capture flops, and the first n delay buffers of all nine lanes, which move the data. Swaps
+were chosen over adding or removing delay buffers because a swap keeps the footprint and pins. No wire moves, no cell
 needs placing or routing, and the routed parasitics stay valid, so each choice can be timed exactly before it is made.
 The steps are small, too: one LVT buffer in every lane of rxb moves the band by 3.3 ps at SS and 1.0 ps at FF.
 

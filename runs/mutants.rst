@@ -2,7 +2,7 @@ Surviving mutants
 =================
 
 The sign-off mutant check at 18042cc catches 26 of 30 mutants drawn over all modules (86.7%, against a bar of 85%)
-and 14 of 20 drawn in control logic (70.0%, at its bar of 70%). We went through the ten survivors against the RTL and
+and 14 of 20 drawn in control logic (70.0%, at its bar of 70%). The ten survivors were checked against the RTL and
 the specification to see whether any of them changes what the slice does at its ports. None does, so the bench is
 unchanged and the figures stand.
 
@@ -307,13 +307,13 @@ their valid but not their tags, so only the last slots of a block that is follow
 at the blender input can be misread. Within a record the blender receives blocks at the pace of the input, 256 slots
 every 266.7 cycles at 720 MS/s, so its gaps are 10 or 11 cycles (fewer in the capacity run). At a stop the first
 flush block follows the last data block without a gap, and the block ahead of the long gap after a record is that
-flush block, whose output is dropped. We logged every gap longer than 14 cycles at the blender input in the runs
-``workload``, ``reset_rx``, ``stop_flush`` and ``framing``, and all of them fall between records.
+flush block, whose output is dropped. Every gap longer than 14 cycles at the blender input was logged in the
+runs ``workload``, ``reset_rx``, ``stop_flush`` and ``framing``, and all of them fall between records.
 
-We have not shown this one equivalent. A record cut by an rx reset or a loss of lock gets its flush blocks only
+This one has not been shown equivalent. A record cut by an rx reset or a loss of lock gets its flush blocks only
 when the fault is seen, and if the fault is seen more than 15 cycles after the last block was read, the data block
 ahead of that one reaches the blender after a long gap and its last bins could be misread. Whether the detection
-delay of the fault allows such a timing we have not worked out, and no run places a fault there. It also shows with
+delay of the fault allows such a timing has not been worked out, and no run places a fault there. It also shows with
 forwarded clocks below about 425 MHz, which the specification does not cover. The control draw passes without it
 (18 of 20).
 
@@ -331,8 +331,8 @@ goes on as ``estimate_block``, which only assertions read, as for mutant 107 of 
 Mutant 26 in the shift simulation
 =================================
 
-Mutant 26 inverts ``clk_scan`` in the ``rxb`` clock mux, and the RTL bench cannot see it (see above). We planted
-it in the stitched netlist instead. ``tests/faults/invert_rxb_scan_clock.py`` asks ``tools/sim.mk`` for the
+Mutant 26 inverts ``clk_scan`` in the ``rxb`` clock mux, and the RTL bench cannot see it (see above). It was
+planted in the stitched netlist instead. ``tests/faults/invert_rxb_scan_clock.py`` asks ``tools/sim.mk`` for the
 netlist and chain record that the scan-shift step reads, finds the one cell that both ``rxb_clk`` and ``scan_clk``
 reach through their port buffers (``OA222x2`` ``_054673_`` in both the placed and the routed netlist), and moves its
 two ``scan_clk`` pins to a new inverter. The sign-off faults check runs it on a scratch copy of the build and then
@@ -354,7 +354,7 @@ With the inverted clock the nine leading flops take that bit at the rising edge 
 next falling edge, the rest of the chain shifts on falling edges, and every bit leaves ``scan_out`` one cycle
 early. About half of a random stream then differs.
 
-We also tried the timing that the shift constraints give a tester, on a scratch copy of the bench: ``scan_in``
+The timing that the shift constraints give a tester was also tried, on a scratch copy of the bench: ``scan_in``
 driven 1 ns after the launching rising edge (input delay 0 to 2 ns), ``scan_out`` sampled 2 ns before the capturing
 one (output delay 0 to 2 ns), and each chain's latency taken from its record, which is one cycle less for the two
 chains led by falling-edge flops. The clean netlist passes, and so does the mutant. With ``scan_in`` settled before
@@ -383,8 +383,8 @@ cycle with either clock. The bench therefore keeps its own drive time, and the f
      - 16 of 16 pass
      - 16 of 16 pass
 
-A tester working to the shift constraints would therefore not see the mutant at ``scan_out``. We also timed the
-damaged netlist in shift mode at FF, to see whether the new capture edge of the chain's first flop breaks hold
+A tester working to the shift constraints would therefore not see the mutant at ``scan_out``. The damaged netlist
+was also timed in shift mode at FF, to see whether the new capture edge of the chain's first flop breaks hold
 against ``scan_in``. The damaged copy came from ``tests/faults/invert_rxb_scan_clock.py --out``, and it was timed
 by hand in OpenSTA at commit 5c58cca with the kit's FF views, the hand-off SPEF of the release layout and
 ``constraints/shift.sdc`` read with the tree built. The minimum-delay path from ``scan_in[15]`` meets on both

@@ -14,7 +14,7 @@ seed 1   26 of 30 (86.7%)       19 of 20 (95.0%)    pass
 seed 2   22 of 30 (73.3%)       16 of 20 (80.0%)    FAIL
 =======  =====================  ==================  ======
 
-We went through all 28 survivors against the patched RTL and the interface specification. Two of them change what
+All 28 survivors were checked against the patched RTL and the interface specification. Two of them change what
 the ports show for a legal stimulus, and the bench needs a test for each: mutant 2 of the default draw, a false
 ``output_clip``, and mutant 99 of the default draw, a missed one. Release 1.0's mutant 99 becomes visible through
 the new flags, as the review expected. The other 26 change nothing at the ports. Fourteen of them are release
@@ -184,7 +184,7 @@ below). The case ``single_clip`` and the same-cycle clear test were added to the
 c23cae4). In the model, ``single_clip`` reaches a limit in one kept output sample and nowhere in the ten stages,
 and the imaginary part of its stream 9 stays below +200, so it catches neither of the two.
 
-The check's text leaves the exact instance or iteration of three mutants open, and we applied them as follows.
+The check's text leaves the exact instance or iteration of three mutants open, and they were applied as follows.
 Mutant 19 of seed 1 is in iteration 3, as in release 1.0. The same stuck bit changes nothing in iterations 1, 6,
 8, 9, 10 and 12 either, since ``z`` is even after each of them. Mutants 27 and 94 of seed 2 were traced through
 the mutant check's netlist to ``tag_valid[2]`` of the tracker (the CORDIC's ``in_valid``) and to ``tag_valid[4]``

@@ -9,9 +9,9 @@ under ``[[retimed]]``, so that the check judged them on random cycles instead.
 Cause
 -----
 
-The check reads the RTL through Yosys with ``read_slang``. We read ``fde_phasor`` alone with the same options and
-looked at the registers it built: the valid chain, declared ``logic stage_valid [0:7]``, became a vector numbered the
-other way round, so that the register loaded from ``in_valid`` (element 1) was bit 6::
+The check reads the RTL through Yosys with ``read_slang``. ``fde_phasor`` was read alone with the same options,
+and the registers it built were inspected: the valid chain, declared ``logic stage_valid [0:7]``, became a vector
+numbered the other way round, so that the register loaded from ``in_valid`` (element 1) was bit 6::
 
   Adding SRST signal on $driver$stage_valid[1] ($dff) ... (D = \in_valid, Q = \stage_valid [6], rval = 1'0).
 
@@ -22,8 +22,8 @@ and ``tag_completes``, declared ``[0:TAG_STAGES]``, are the same case. All three
 continuous assignment and whose other elements are registers. Upward arrays that are registers throughout, such as
 the separator's tags, were read correctly.
 
-The same module read with ``[7:0]`` gives ``Q = \stage_valid [1]`` for element 1. We also checked that the read of
-the original phasor behaves like the RTL: its Yosys netlist and the RTL matched over 19,993 random angles in
+The same module read with ``[7:0]`` gives ``Q = \stage_valid [1]`` for element 1. The read of the original phasor was
+also checked to behave like the RTL: its Yosys netlist and the RTL matched over 19,993 random angles in
 Verilator.
 
 Change

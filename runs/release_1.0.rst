@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ec576a1. We ran ``make signoff SIGNOFF_CPUS=8 SIGNOFF_FLAGS=--release`` on a
+Release 1.0 is commit ec576a1. ``make signoff SIGNOFF_CPUS=8 SIGNOFF_FLAGS=--release`` was run on a
 fresh clone of it with an empty build folder, then ``make handoff``, ``make lane-record``, ``make
 integration-tables`` and ``make picture`` on the same build. The flow ran from synthesis to GDS at four threads, and
 its final DEF came out identical to the one built at b584f9a (sha256 093ba973ad43...), whose run wrote the recorded
@@ -77,5 +77,5 @@ What the run did not cover
   were not judged. Twelve more draws on the same layout brought the windows checked to at least 186, all clean
   (run record "Review draws"). The SRAMs are black boxes in DRC and LVS, and their power rests on their views.
 - The mutant draw is the default one: 86.7% over all modules and 70.0% in control logic, exactly at that bar.
-- Equivalence and the register proof compare with ``scan_en`` and ``scan_mode`` low. Scan is checked by our own
-  shift simulation, on the routed netlist.
+- Equivalence and the register proof compare with ``scan_en`` and ``scan_mode`` low. Scan is checked by the project's
+  own shift simulation, on the routed netlist.

@@ -1,8 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 6cdca9a. We ran ``make signoff SIGNOFF_CPUS=8 SIGNOFF_FLAGS=--release`` on a fresh clone of it
-with an empty build folder. The run built release 1.0 from its unchanged sources, then the ECO on its routed
+Release 1.1 is commit 6cdca9a. ``make signoff SIGNOFF_CPUS=8 SIGNOFF_FLAGS=--release`` was run on a fresh clone of
+it with an empty build folder. The run built release 1.0 from its unchanged sources, then the ECO on its routed
 database, the hand-off views of both releases, both sign-off runs and every own check on each layout. It took
 144 minutes on eight cores, beside DRC draws on other cores. Excerpts are in ``release_1.1.txt``::
 
@@ -110,9 +110,9 @@ patched netlist. The four faults of the ECO configuration were caught::
 Release 1.0's configuration caught its nine faults as in its own release run.
 
 The DRC deck of the sign-off command reads 49 of the die's 242 windows (22 x 11 of 9.67 um) in a draw, and the
-seed alone picks them. To see which windows a seed picks, we started ``signoff run ... --only drc --seed N`` for
-seeds 1 to 80 on the release 1.0 layout and read the window layouts that the command cuts before the deck runs,
-placing each window by its active-layer shapes (``scripts/drc_windows.py``). On the 1.1 layout the windows of a
+seed alone picks them. To see which windows a seed picks, ``signoff run ... --only drc --seed N`` was started for
+seeds 1 to 80 on the release 1.0 layout, and the window layouts that the command cuts before the deck runs were
+read, each window placed by its active-layer shapes (``scripts/drc_windows.py``). On the 1.1 layout the windows of a
 seed matched those sets to 48 or 49 of 49, the difference being a window placed by a cell at its edge. The seeds
 were then run in full on the 1.1 layout in the order that adds the most new windows, as cores allowed beside the
 release run::
@@ -139,9 +139,9 @@ the 30 not reached, 15 are picked by some seed between 1 and 80 (seeds 35, 50, 5
 them), and those draws were not run for time. The other 15 are picked by no seed from 1 to 80: (4,8), (4,10), (7,10), (12,7), (12,9), (13,7), (14,7),
 (14,8), (14,9), (14,10), (16,10), (18,8), (20,8), (20,9) and (20,10), counted in columns and rows from the south-west.
 Each lies 44 to 100% under the SRAM row, whose macros are black boxes in DRC. Whether the command leaves such
-windows out of its draw, or our placement moves a partly covered one onto its neighbour, was not settled.
-The earlier count of "at least 186" windows on the release 1.0 layout (run record "Review draws") used a 10 um grid,
-which places some windows in the wrong cell.
+windows out of its draw, or the placement of windows by their shapes moves a partly covered one onto its neighbour,
+was not settled. The earlier count of "at least 186" windows on the release 1.0 layout (run record "Review draws")
+used a 10 um grid, which places some windows in the wrong cell.
 
 What failed or went unchecked
 -----------------------------
@@ -161,7 +161,7 @@ What failed or went unchecked
 - The ECO leaves 16 released setup endpoints a few ps under their release 1.0 slack, the worst at +40.0 ps in the
   flow's timing, and ``u_pilot_tracker.u_fit.estimate_slope[12]`` 12.8 ps under it through coupling; the sign-off
   worst stays +45.4 ps.
-- Equivalence and the register proof compare with ``scan_en`` and ``scan_mode`` low. Scan is checked by our own
-  shift simulation, through all 16 chains of the ECO's routed netlist.
+- Equivalence and the register proof compare with ``scan_en`` and ``scan_mode`` low. Scan is checked by the project's
+  own shift simulation, through all 16 chains of the ECO's routed netlist.
 - The top-level bench does not reach the 0xFFFF stops of the counts; the unit bench of the clip status does, in
   CI (``make eco1-units``).

@@ -19,7 +19,7 @@ The differing registers are all in the two CORDIC pipelines (the blender's phaso
 stages) and the tracker's tag registers; 3 tag registers of the netlist have no partner in the check's reading of
 the RTL. The layout was proved equal to the synthesized netlist (``equiv``) and, in CI, the placed netlist equal to
 the RTL by the equivalence tool, and the bench passes on both netlists from random and all-ones starts
-(``gatesim``). We have not found why the register proof cannot pair them. The following commit lists these
+(``gatesim``). The reason why the register proof cannot pair them has not been found. The following commit lists these
 registers under ``[[retimed]]`` with that reason, so that what they feed is judged on the check's random runs, and
 the check was rerun alone on the same layout at commit 5d70c89::
 

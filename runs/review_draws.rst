@@ -2,7 +2,7 @@ Review draws
 ============
 
 The sign-off command samples two of its checks: the DRC deck runs on 49 of the die's 242 windows of 10 um, and the
-mutant check draws 30 mutants over all modules and 20 in control logic. ``--seed`` draws others. We ran both again
+mutant check draws 30 mutants over all modules and 20 in control logic. ``--seed`` draws others. Both were run again
 with other seeds on the layout and RTL of e31e7ac (``signoff run ... --only drc --seed N --out build/signoff/drc_seedN``
 for N = 1 to 4, and ``--only mutants --seed 1``).
 
@@ -26,7 +26,7 @@ Release layout
 --------------
 
 The release layout (commit ec576a1, identical to the one built at b584f9a) differs from that of e31e7ac in its hold
-buffers and ten Vt swaps, so we drew the DRC deck again on it, with seeds 1 to 12 at commit e001ea6 (``signoff run
+buffers and ten Vt swaps, so the DRC deck was drawn again on it, with seeds 1 to 12 at commit e001ea6 (``signoff run
 signoff/fde_slice.toml --only drc --seed N -j 3 --out build/signoff/drc_seedN``, four at a time). Every draw
 passed, with 0 violations:
 

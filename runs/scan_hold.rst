@@ -14,9 +14,9 @@ the lane ECO of the record "Receive lanes on the routed database".
 Cause
 -----
 
-We stopped the tree step just before its repair and timed shift mode at FF on estimated wires, link by link. A leaf
-is the clock net that drives a flop's CLK pin, and the chains span 593 of them. The 16 links from the ``scan_in``
-pins are left out here.
+The tree step was stopped just before its repair, and shift mode was timed at FF on estimated wires, link by link. A
+leaf is the clock net that drives a flop's CLK pin, and the chains span 593 of them. The 16 links from the
+``scan_in`` pins are left out here.
 
 =====================================  ==========================  ==========================
 Shift hold at FF before repair         Placement order             Tree order
@@ -79,7 +79,7 @@ Hold buffers (on scan inputs)           3,223     3,157
 Scan wire, sum of link distances        18.35 mm  19.05 mm
 ======================================  ========  ========
 
-We kept 2. No margin was changed. The repair keeps 15 ps and the ECO 10 ps, and the constraints are untouched.
+Weight 2 was kept. No margin was changed. The repair keeps 15 ps and the ECO 10 ps, and the constraints are untouched.
 
 Results
 -------
@@ -152,7 +152,7 @@ The whole sign-off was not run, so the new layout's DRC, LVS, IR drop, clocks an
 by the sign-off command. The floorplan check traces chains only through buffers, and repair threads some scan links
 through a functional inverter and one of its own, so it cannot read the final DEF. The final order is held to the
 chain rules by construction, by the record check and by the shift simulation. The equivalence check still proves the
-placed netlist, and the routed netlist was not proved. Signal wire grew by 0.9%, which we did not trace to its nets.
+placed netlist, and the routed netlist was not proved. Signal wire grew by 0.9%, which was not traced to its nets.
 A trial of the tree step that ran the setup repair first, then the reorder, then the hold repair, put 258 buffers on
 scan inputs against 386 but 3,129 hold buffers in all against 3,157, and it was not taken further. Starting each
 chain on an early leaf could save some of the buffers at the heads, and was not tried.

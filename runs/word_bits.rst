@@ -1,10 +1,10 @@
 Word length from cell counts
 ============================
 
-The plan sets ``WORD_BITS`` to the value whose synthesized cell count comes nearest 50,000. We
-synthesized the whole slice at each allowed value with the same script and settings (slow corner, RVT,
-LVT and SLVT, registers kept, instantiated clock gates kept), changing only the package constant in a
-copy. The counts include buffers and the 167 clock gates and exclude the ten SRAMs.
+The plan sets ``WORD_BITS`` to the value whose synthesized cell count comes nearest 50,000. The
+whole slice was synthesized at each allowed value with the same script and settings (slow corner, RVT,
+LVT and SLVT, registers kept, instantiated clock gates kept), with only the package constant changed in
+a copy. The counts include buffers and the 167 clock gates and exclude the ten SRAMs.
 
 ======  ======  =========  ==============  ===================
 W       Cells   Registers  Area (um2)      Distance from 50k

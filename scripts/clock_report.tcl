@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load_design.tcl]
 
 # OpenSTA passes no edge through a clock gate whose test enable is held at 1, which leaves every gated
-# register unclocked in shift. scan_en feeds no clock path but through those gates, so we free it here.
+# register unclocked in shift. scan_en feeds no clock path but through those gates, so it is freed here.
 if {[llength [get_ports -quiet scan_en]]} {
   unset_case_analysis [get_ports scan_en]
 }

@@ -56,8 +56,8 @@ if {[wanted HANDOFF_LIB]} {
   set scratch [file rootname $::env(HANDOFF_LIB)]
   set here [file dirname [info script]]
 
-  # write_timing_model sets the derates aside, so the model would lose the block's own 5% OCV. We put
-  # it into the delays instead: the min and max of the SDF are scaled by the early and late derates of
+  # write_timing_model sets the derates aside, so the model would lose the block's own 5% OCV. It is
+  # put into the delays instead: the min and max of the SDF are scaled by the early and late derates of
   # the constraints and read back. The arcs then hold late data against early clock for setup and the
   # reverse for hold. The nets from the ports keep the delays of this session, without drivers, since
   # with a driver their delay holds part of its charge, which the top counts again in the driver.
