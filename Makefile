@@ -12,11 +12,9 @@ all: place
 
 include mk/stamps.mk
 include tools/flow.mk
-include tools/eco.mk
 include tools/sim.mk
 include mk/checks.mk
-include mk/eco.mk
-include tools/eco_synth.mk
+include mk/releases.mk
 
 # reference model and the bench's vectors
 cases:
@@ -29,6 +27,7 @@ test-units:
 	tests/unit/fft/run.sh 12
 	$(MAKE) -C tests/unit/freq all
 	tests/unit/front/run.sh
+	tests/unit/clip/run.sh
 
 # SRAM views without internal power, which the power check would count on top of the specified 1.5 mW
 SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),build/views/$(master).lib)
@@ -61,7 +60,7 @@ CELLS_DEF ?= $(FLOW_PLACED_DEF)
 check-cells: $(CELLS_DEF)
 	$(PYTHON) scripts/check_cells.py --def $(CELLS_DEF) --lef $(FLOORPLAN_LEFS) --report $(CHECKS)/cells.txt
 
-# layout picture for the README, from the routed DEF of RELEASE
+# layout picture for the README, from the routed DEF
 picture: $(CHECK_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath doc/figures/layout.png) \
 	  openroad -gui -exit scripts/layout_picture.tcl > build/picture.log 2>&1 || { tail -5 build/picture.log; exit 1; }

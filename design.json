@@ -7,6 +7,7 @@
     "rtl/fde_blender_delay.sv",
     "rtl/fde_blender_weight.sv",
     "rtl/fde_capture_bus.sv",
+    "rtl/fde_clip_status.sv",
     "rtl/fde_clock_gate.sv",
     "rtl/fde_clock_mux.sv",
     "rtl/fde_complex_multiply.sv",
@@ -111,7 +112,8 @@
       "+test=framing",
       "+test=fullscale",
       "+test=stop_flush",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=clip"
     ]
   },
   "spec": "doc/plan.rst",

@@ -15,25 +15,13 @@ unexport CORNER
 
 .PHONY: check-clocks lane-report lane-record handoff check-abstract check-model check-lef signoff
 
-# Release whose routed design the checks and the hand-off views read. Release 1.1 is the ECO on release 1.0's
-# routed database, and both are built from this checkout.
-RELEASE ?= 1.1
-RELEASE_DEF_1.0 := build/flow/final/fde_slice.def
-RELEASE_DEF_1.1 := build/eco1/layout/final/fde_slice.def
-RELEASE_CHAINS_1.0 := build/flow/scan_chains.tsv
-RELEASE_STAMPS_1.0 :=
-RELEASE_STAMPS_1.1 := eco1-source eco1-synth eco1-layout
-RELEASE_CHAINS_1.1 := build/eco1/layout/scan_chains.tsv
-ifeq ($(RELEASE_DEF_$(RELEASE)),)
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
-endif
-
 # routed design and the kit's views
-CHECK_DEF ?= $(RELEASE_DEF_$(RELEASE))
+CHECK_DEF ?= build/flow/final/fde_slice.def
 CHECK_GDS ?= $(dir $(CHECK_DEF))fde_slice.gds
-CHECKS ?= build/checks/$(RELEASE)
-HANDOFF ?= build/handoff/$(RELEASE)
-HANDOFF_STAMP := $(STAMPS)/handoff-$(RELEASE)
+CHECK_CHAINS ?= build/flow/scan_chains.tsv
+CHECKS ?= build/checks
+HANDOFF ?= build/handoff
+HANDOFF_STAMP := $(STAMPS)/handoff
 CHECK_SPEF ?= $(HANDOFF)/fde_slice.spef
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_SRAMS := fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x64 fakeram7_64x28
@@ -190,57 +178,41 @@ lane-record: $(CHECK_DEF) $(CHECK_SPEF) $(LANE_SCRIPTS)
 	  echo; cat $(CHECKS)/lanes.txt; } > $$record; \
 	echo "wrote $$record"
 
-# The whole sign-off of both releases and every own check on each layout: release 1.0's routed database,
-# then the ECO on it. Each check runs even after another has failed, so that the summary shows them all.
+# The whole sign-off and every own check on the routed layout, and the checks against the earlier releases.
+# Each check runs even after another has failed, so that the summary shows them all.
 SIGNOFF_STEPS := check-cells check-floorplan scan-shift x-check check-clocks:SS check-clocks:FF lane-report \
-  check-abstract check-model
+  check-abstract check-model check-lef equiv-release
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+SIGNOFF_SETTINGS := FLOORPLAN_CHECK_DEF=$(CHECK_DEF) CELLS_DEF=$(CHECK_DEF)
+SIGNOFF_SUMMARY := $(CHECKS)/signoff_summary.txt
 HANDOFF_JOBS ?= 2
 
-RELEASE_CONFIG_1.0 := signoff/fde_slice.toml
-RELEASE_CONFIG_1.1 := signoff/fde_slice_eco1.toml
-RELEASE_STEPS_1.0 := $(SIGNOFF_STEPS)
-RELEASE_STEPS_1.1 := $(SIGNOFF_STEPS) check-lef
-RELEASE_SETTINGS_1.0 := CELLS_DEF=build/flow/final/fde_slice.def FLOORPLAN_CHECK_DEF=build/flow/final/fde_slice.def \
-  SIM_SCAN_NETLIST=build/flow/final/fde_slice.v SIM_SCAN_CHAINS=$(RELEASE_CHAINS_1.0) SIM_CHECKS=build/checks/1.0 \
-  X_CHECK_NETLISTS="synth:build/flow/synth/fde_slice.v placed:build/flow/fde_slice.placed.v"
-RELEASE_SETTINGS_1.1 := CELLS_DEF=build/eco1/layout/final/fde_slice.def FLOORPLAN_CHECK_DEF=build/eco1/layout/final/fde_slice.def \
-  SIM_SCAN_NETLIST=build/eco1/layout/final/fde_slice.v SIM_SCAN_CHAINS=$(RELEASE_CHAINS_1.1) \
-  SIM_CHECKS=build/checks/1.1 X_CHECK_NETLISTS="synth:build/eco1/synth/fde_slice.v final:build/eco1/layout/final/fde_slice.v"
-SIGNOFF_SUMMARY := build/checks/signoff_summary.txt
-
-# $(1) release
-define signoff_release
-	mkdir -p build/checks/$(1)
-	$(SIGNOFF) run $(RELEASE_CONFIG_$(1)) -j $(SIGNOFF_CPUS) $(SIGNOFF_FLAGS) 2>&1 | tee build/checks/$(1)/signoff.log; \
-	code=$${PIPESTATUS[0]}; \
-	verdict=$$(grep -o "^SIGNOFF [A-Z]*" build/checks/$(1)/signoff.log | tail -1); \
-	if [ $$code -eq 0 ]; then outcome=pass; else outcome=FAIL; touch build/checks/signoff_failed; fi; \
-	printf "%-8s %-26s %-5s %s\n" $(1) "signoff run" $$outcome "$${verdict:-no verdict}" >> $(SIGNOFF_SUMMARY)
-	for step in $(RELEASE_STEPS_$(1)); do \
-	  target=$${step%%:*}; corner=""; [ "$$target" = "$$step" ] || corner=$${step#*:}; \
-	  if $(SIGNOFF_MAKE) $$target RELEASE=$(1) $(RELEASE_SETTINGS_$(1)) $${corner:+CORNER=$$corner}; then outcome=pass; \
-	  else outcome=FAIL; touch build/checks/signoff_failed; fi; \
-	  printf "%-8s %-26s %s\n" $(1) "$$target $$corner" $$outcome >> $(SIGNOFF_SUMMARY); \
-	done
-endef
-
 signoff:
-	$(SIGNOFF_MAKE) final sram-views $(RELEASE_DEF_1.1)
-	$(SIGNOFF_MAKE) -j $(HANDOFF_JOBS) handoff RELEASE=1.0
-	$(SIGNOFF_MAKE) -j $(HANDOFF_JOBS) handoff RELEASE=1.1
-	mkdir -p build/checks
-	rm -f $(SIGNOFF_SUMMARY) build/checks/signoff_failed
-	$(call signoff_release,1.0)
-	$(call signoff_release,1.1)
+	$(SIGNOFF_MAKE) final sram-views
+	$(SIGNOFF_MAKE) -j $(HANDOFF_JOBS) handoff
+	$(SIGNOFF_MAKE) earlier-releases
+	mkdir -p $(CHECKS)
+	rm -f $(SIGNOFF_SUMMARY) $(CHECKS)/signoff_failed
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CPUS) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; \
+	code=$${PIPESTATUS[0]}; \
+	verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(CHECKS)/signoff.log | tail -1); \
+	if [ $$code -eq 0 ]; then outcome=pass; else outcome=FAIL; touch $(CHECKS)/signoff_failed; fi; \
+	printf "%-26s %-5s %s\n" "signoff run" $$outcome "$${verdict:-no verdict}" >> $(SIGNOFF_SUMMARY)
+	for step in $(SIGNOFF_STEPS); do \
+	  target=$${step%%:*}; corner=""; [ "$$target" = "$$step" ] || corner=$${step#*:}; \
+	  if $(SIGNOFF_MAKE) $$target $(SIGNOFF_SETTINGS) $${corner:+CORNER=$$corner}; then outcome=pass; \
+	  else outcome=FAIL; touch $(CHECKS)/signoff_failed; fi; \
+	  printf "%-26s %s\n" "$$target $$corner" $$outcome >> $(SIGNOFF_SUMMARY); \
+	done
 	echo; echo "sign-off summary"; cat $(SIGNOFF_SUMMARY)
-	[ ! -e build/checks/signoff_failed ]
+	[ ! -e $(CHECKS)/signoff_failed ]
 
-# Release 1.1 keeps release 1.0's abstract, so its LEF must equal 1.0's.
+# The chip's abstract is release 1.0's, so the LEF must equal the one that release 1.0's layout gives.
+# make earlier-releases builds that one.
 check-lef:
-	@if cmp build/handoff/1.0/fde_slice.lef build/handoff/1.1/fde_slice.lef; then \
-	  echo "lef: PASS, release 1.1's abstract equals release 1.0's"; \
-	else echo "lef: FAIL, release 1.1's abstract differs from release 1.0's"; exit 1; fi
+	@if cmp $(RELEASE_1.0_LEF) $(HANDOFF)/fde_slice.lef; then \
+	  echo "lef: PASS, the abstract equals release 1.0's"; \
+	else echo "lef: FAIL, the abstract differs from release 1.0's"; exit 1; fi
 
 # Layout tables of the integration notes, from the routed DEF, the chain record and both clock reports.
 # The clock reports come from make check-clocks CORNER=SS and CORNER=FF, and the script stops if either is
@@ -248,7 +220,6 @@ check-lef:
 INTEGRATION_TABLES := doc/integration_tables.rst
 
 .PHONY: integration-tables
-integration-tables: $(CHECK_DEF) $(RELEASE_CHAINS_$(RELEASE)) scripts/integration_tables.py
-	$(PYTHON) scripts/integration_tables.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --chains $(RELEASE_CHAINS_$(RELEASE)) \
-	  --clocks $(CHECKS)/clocks_SS.txt $(CHECKS)/clocks_FF.txt --stamps $(STAMPS) --more-stamps $(RELEASE_STAMPS_$(RELEASE)) \
-  --out $(INTEGRATION_TABLES)
+integration-tables: $(CHECK_DEF) $(CHECK_CHAINS) scripts/integration_tables.py
+	$(PYTHON) scripts/integration_tables.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --chains $(CHECK_CHAINS) \
+	  --clocks $(CHECKS)/clocks_SS.txt $(CHECKS)/clocks_FF.txt --stamps $(STAMPS) --out $(INTEGRATION_TABLES)

@@ -55,6 +55,15 @@ def to_signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
+def word_limits(bits):
+    return -(1 << (bits - 1)), (1 << (bits - 1)) - 1
+
+
+def pair_at_limit(value, bits):
+    limits = word_limits(bits)
+    return value[0] in limits or value[1] in limits
+
+
 # Twiddle tables
 
 def twiddle_tables():
@@ -146,8 +155,11 @@ def _twiddle_inverse(x, e, cos_table, sin_table, word_bits, stats):
     return out_re, out_im
 
 
-def fft_inverse(slots, cos_table=None, sin_table=None, word_bits=DEFAULT_WORD_BITS, stats=None):
-    """Natural-order IFFT of slot-order input: u[p] = sum_k Y[k] exp(+j 2 pi k p / 256)."""
+def fft_inverse(slots, cos_table=None, sin_table=None, word_bits=DEFAULT_WORD_BITS, stats=None, stages=None):
+    """Natural-order IFFT of slot-order input: u[p] = sum_k Y[k] exp(+j 2 pi k p / 256).
+
+    A list passed as stages receives the output of each of the ten stages ahead of the last butterfly.
+    """
     if cos_table is None:
         cos_table, sin_table = CANONICAL_COS, CANONICAL_SIN
     u = [(int(re), int(im)) for re, im in slots]
@@ -164,6 +176,8 @@ def fft_inverse(slots, cos_table=None, sin_table=None, word_bits=DEFAULT_WORD_BI
                 e = _stage_twiddle(p, q)
                 if e:
                     u[p] = _twiddle_inverse(u[p], e, stage_cos, stage_sin, word_bits, stats)
+            if stages is not None:
+                stages.append(list(u))
 
         # Saturate the difference first, then rotate it by +j. The rotation negates the imaginary
         # part, and the negation saturates too, so -2^(W-1) becomes 2^(W-1)-1 and the word stays W bits.
@@ -178,6 +192,8 @@ def fft_inverse(slots, cos_table=None, sin_table=None, word_bits=DEFAULT_WORD_BI
                 if p & span1:
                     d_re, d_im = sat(-d_im, word_bits, stats, "ifft_negate"), d_re
                 u[p + span2] = (d_re, d_im)
+        if stages is not None:
+            stages.append(list(u))
 
         for p in range(BLOCK):
             if not p & span1:
@@ -187,6 +203,8 @@ def fft_inverse(slots, cos_table=None, sin_table=None, word_bits=DEFAULT_WORD_BI
                         sat(a_im + b_im, word_bits, stats, "ifft"))
                 u[p + span1] = (sat(a_re - b_re, word_bits, stats, "ifft"),
                                 sat(a_im - b_im, word_bits, stats, "ifft"))
+        if stages is not None and q:
+            stages.append(list(u))
     return u
 
 
@@ -320,6 +338,12 @@ class BlendResult:
     out: tuple
     low_cal: tuple
     high_cal: tuple
+    low_weighted: tuple = (0, 0)
+    high_weighted: tuple = (0, 0)
+    high_rotated: tuple = (0, 0)
+
+    def values(self):
+        return (self.low_cal, self.high_cal, self.low_weighted, self.high_weighted, self.high_rotated, self.out)
 
 
 def _complex_product(a, b, shift, word_bits, stats, unit):
@@ -356,7 +380,7 @@ def blend(bands, row, phase, slope, pilot1, pilot2, word_bits=DEFAULT_WORD_BITS,
     if 1 <= k <= 127:
         y_re = sat(2 * y_re, word_bits, stats, "blender")
         y_im = sat(2 * y_im, word_bits, stats, "blender")
-    return BlendResult((y_re, y_im), low_cal, high_cal)
+    return BlendResult((y_re, y_im), low_cal, high_cal, low_weighted, high_weighted, high_rotated)
 
 
 # Pilot tracker
@@ -386,16 +410,76 @@ def tracker_update(estimate, pilot_first, pilot_second, settings, word_bits=DEFA
 
 # Output stage
 
+def output_sample(re, word_bits=DEFAULT_WORD_BITS, stats=None):
+    if word_bits <= 12:
+        value = re << (12 - word_bits)
+    else:
+        value = rnd(re, word_bits - 12)
+    return sat(value, 12, stats, "output")
+
+
 def output_stage(samples, word_bits=DEFAULT_WORD_BITS, stats=None):
     """12-bit output of IFFT positions 64..255 of one block."""
-    result = []
-    for re, _ in samples[OVERLAP:]:
-        if word_bits <= 12:
-            value = re << (12 - word_bits)
-        else:
-            value = rnd(re, word_bits - 12)
-        result.append(sat(value, 12, stats, "output"))
-    return result
+    return [output_sample(re, word_bits, stats) for re, _ in samples[OVERLAP:]]
+
+
+def output_limits(word_bits=DEFAULT_WORD_BITS):
+    return tuple(output_sample(value, word_bits) for value in word_limits(word_bits))
+
+
+# Saturation status
+
+COUNT_STOP = 0xFFFF
+
+
+@dataclass(frozen=True)
+class BlockClip:
+    spectrum: bool
+    inverse: bool
+    samples: int
+    flush: bool = False
+
+
+@dataclass(frozen=True)
+class ClipStatus:
+    spectrum_clip: int = 0
+    output_clip: int = 0
+    clip_count: int = 0
+
+    def lines(self):
+        return [self.spectrum_clip, self.output_clip, self.clip_count]
+
+
+def block_clip(blended, stages, samples, word_bits=DEFAULT_WORD_BITS):
+    """What one block shows: blender and inverse FFT values at the limit, and kept samples at the limit."""
+    spectrum = any(pair_at_limit(value, word_bits) for result in blended for value in result.values())
+    inverse = any(pair_at_limit(value, word_bits) for stage in stages for value in stage)
+    limits = output_limits(word_bits)
+    return BlockClip(spectrum, inverse, sum(1 for value in samples if value in limits))
+
+
+def add_clip_count(clip_count, samples):
+    """CLIP_COUNT after one block with the given kept samples at the limit."""
+    blocks = clip_count >> 16
+    total = clip_count & 0xFFFF
+    if samples:
+        blocks = min(COUNT_STOP, blocks + 1)
+        total = min(COUNT_STOP, total + samples)
+    return blocks << 16 | total
+
+
+def record_clip(blocks, status=ClipStatus()):
+    """Status after a record of BlockClip entries. A start clears the counts and keeps the sticky bits."""
+    spectrum_clip = status.spectrum_clip
+    output_clip = status.output_clip
+    clip_count = 0
+    for block in blocks:
+        if block.flush:
+            continue
+        spectrum_clip |= int(block.spectrum)
+        output_clip |= int(block.inverse or block.samples > 0)
+        clip_count = add_clip_count(clip_count, block.samples)
+    return ClipStatus(spectrum_clip, output_clip, clip_count)
 
 
 # Whole slice
@@ -418,6 +502,7 @@ class BlockResult:
     slots: list
     inverse: list
     pilots: tuple
+    clip: BlockClip = None
 
 
 def process_block(block, rows, estimate, settings, fft_tables=None, ifft_tables=None,
@@ -430,24 +515,29 @@ def process_block(block, rows, estimate, settings, fft_tables=None, ifft_tables=
     spectrum = fft_forward(block, fft_cos, fft_sin, word_bits, stats)
     bands = separate(spectrum, word_bits, stats)
     slots = []
+    blended_slots = []
     taps = {}
     for slot_bands in bands:
         row = rows[slot_bands.k] if slot_bands.bin_valid else None
         blended = blend(slot_bands, row, phase, slope, settings.pilot1, settings.pilot2, word_bits, stats)
         slots.append(blended.out)
+        blended_slots.append(blended)
         if slot_bands.bin_valid and slot_bands.k in (settings.pilot1, settings.pilot2):
             taps[slot_bands.k] = (blended.low_cal, blended.high_cal)
-    inverse = fft_inverse(slots, ifft_cos, ifft_sin, word_bits, stats)
+    stages = []
+    inverse = fft_inverse(slots, ifft_cos, ifft_sin, word_bits, stats, stages)
     samples = output_stage(inverse, word_bits, stats)
     pilots = (taps[settings.pilot1], taps[settings.pilot2])
-    return BlockResult(samples, spectrum, bands, slots, inverse, pilots)
+    clip = block_clip(blended_slots, stages, samples, word_bits)
+    return BlockResult(samples, spectrum, bands, slots, inverse, pilots, clip)
 
 
 def run_slice(band_a, band_b, first_frame, block_count, settings, rows, fft_tables=None,
-              ifft_tables=None, word_bits=DEFAULT_WORD_BITS, stats=None):
+              ifft_tables=None, word_bits=DEFAULT_WORD_BITS, stats=None, clips=None):
     """Output samples and the (phase, slope) estimate after each block of one record.
 
-    Block n is rotated with the estimate left by blocks 0..n-1 (zero for block 0).
+    Block n is rotated with the estimate left by blocks 0..n-1 (zero for block 0). A list passed as
+    clips receives each block's BlockClip.
     """
     settings.check()
     assert len(rows) >= 129
@@ -459,6 +549,8 @@ def run_slice(band_a, band_b, first_frame, block_count, settings, rows, fft_tabl
         block = x[KEPT * n:KEPT * n + BLOCK]
         result = process_block(block, rows, estimate, settings, fft_tables, ifft_tables, word_bits, stats)
         output.extend(result.samples)
+        if clips is not None:
+            clips.append(result.clip)
         estimate = tracker_update(estimate, result.pilots[0], result.pilots[1], settings, word_bits)
         estimates.append(estimate)
     return output, estimates

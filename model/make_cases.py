@@ -11,7 +11,8 @@ import numpy as np
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(REPOSITORY))
 
-from model.fde_model import BLOCK, FRAME, KEPT, Settings, config_writes, new_stats, run_slice  # noqa: E402
+from model.fde_model import (  # noqa: E402
+    BLOCK, FRAME, KEPT, CalibrationRow, Settings, config_writes, new_stats, record_clip, run_slice)
 from model.float_reference import float_stitch, snr_db, theta_estimate, theta_true  # noqa: E402
 from model.scenario import (  # noqa: E402
     BULK_DELAY, ToneSet, crossover_weights, delay_response, fir_response, make_rows, quantize_band,
@@ -35,6 +36,7 @@ class Case:
     band_b: list
     phase_turns: float = 0.0
     delay: np.ndarray = field(default=None)
+    clip_by_candidate: bool = False
 
 
 def frame_count(block_count):
@@ -159,7 +161,8 @@ def build_fullscale(word_bits):
     ])
     gain = delay_response(BULK_DELAY) * 2047 / 1024
     rows = make_rows(gain, gain, np.full(129, 255 / 128), np.full(129, 255 / 128))
-    return Case("fullscale", block_count, Settings(), rows, band_a, band_b, 0.0, np.zeros(length))
+    return Case("fullscale", block_count, Settings(), rows, band_a, band_b, 0.0, np.zeros(length),
+                clip_by_candidate=True)
 
 
 # Impulses and tones
@@ -185,6 +188,112 @@ def build_impulse(word_bits):
                 0.0, np.zeros(length))
 
 
+# Saturation status
+#
+# The periodic clip cases use only bins 0, 32, 64, 96 and 128, whose period of 8 samples divides both the
+# block hop and the frame, so every block and every candidate F0 sees the same samples.
+
+def periodic_band(length, dc, tones):
+    t = np.arange(length)
+    values = dc + sum(amplitude * np.cos(2 * np.pi * k * t / BLOCK + phase) for k, amplitude, phase in tones)
+    return quantize_band(values)
+
+
+def unit_rows():
+    return make_rows(np.ones(129), np.ones(129), np.ones(129), np.ones(129))
+
+
+def build_clip(word_bits):
+    # The high band lags by 180 degrees, so the bands cancel until the tracker has turned it into phase.
+    block_count = 5
+    length = FRAME * frame_count(block_count)
+    low = [(32, 380, 0.4), (64, 50, 0.3), (96, 50, 1.1)]
+    high = [(k, amplitude, phase - np.pi) for k, amplitude, phase in low]
+    gain = np.full(129, 1.8)
+    rows = make_rows(gain, gain, np.ones(129), np.ones(129))
+    return Case("clip", block_count, Settings(gain_shift=1), rows, periodic_band(length, 0, low),
+                periodic_band(length, 0, high), 0.5, np.zeros(length))
+
+
+def build_square(word_bits):
+    # A square wave at the Nyquist rate lands in bin 128 alone, so the transforms return it bit for bit. Its
+    # levels are +/-511 because -512 would add a DC bin of -0.5, which the forward FFT rounds away.
+    block_count = 3
+    length = FRAME * frame_count(block_count)
+    band_a = [int(v) for v in square_wave(np.arange(length), 2, 511, -511)]
+    return Case("square", block_count, Settings(), unit_rows(), band_a, [0] * length, 0.0, np.zeros(length))
+
+
+def build_twiddle_clip(word_bits):
+    # Bin 32 at a gain of 2.48 reaches the inverse FFT's first twiddle at 45 degrees and saturates there.
+    block_count = 3
+    length = FRAME * frame_count(block_count)
+    rows = unit_rows()
+    rows[32] = CalibrationRow(1638, 0, 1024, 0, 198, 128)
+    band_a = periodic_band(length, 0, [(32, 400, 0.803), (96, 80, 4.617)])
+    return Case("twiddle_clip", block_count, Settings(), rows, band_a, [0] * length, 0.0, np.zeros(length))
+
+
+def build_rotation_clip(word_bits):
+    # The pilots of the high band lag by 45 degrees, and so does its weighted DC bin (about 750 + 750j), which
+    # the rotation then turns onto the imaginary axis past the limit. The low band's DC bin, calibrated to
+    # -1.5j, takes the sum back to about 420j.
+    block_count = 3
+    length = FRAME * frame_count(block_count)
+    pilots = [(64, 50, 0.3), (96, 50, 1.1)]
+    lag = np.pi / 4
+    rows = unit_rows()
+    rows[0] = CalibrationRow(0, -1536, 1229, 1229, 128, 200)
+    band_a = periodic_band(length, 400, pilots)
+    band_b = periodic_band(length, 400, [(k, amplitude, phase - lag) for k, amplitude, phase in pilots])
+    return Case("rotation_clip", block_count, Settings(gain_shift=0), rows, band_a, band_b, 0.125,
+                np.zeros(length))
+
+
+def build_single_clip(word_bits):
+    # One short pulse in the low band. Band samples 344 to 415 fall in the kept part of block 1 for every
+    # candidate F0, and in no other block. Rounding in the forward FFT moves the peak by up to 40 between
+    # candidates, so a gain of 2.6 takes it past the limit (1081 to 1118) and the last butterfly saturates
+    # it to +1023 in every candidate. Every value ahead of that butterfly stays below 600.
+    block_count = 3
+    length = FRAME * frame_count(block_count)
+    centre = 380
+    band_a = [0] * length
+    band_a[centre - 1:centre + 2] = [200, 400, 200]
+    rows = make_rows(np.full(129, 1.5), np.ones(129), np.full(129, 1.75), np.ones(129))
+    return Case("single_clip", block_count, Settings(), rows, band_a, [0] * length, 0.0, np.zeros(length))
+
+
+def build_near_limit(word_bits):
+    # Bins 0, 64 and 128 alone are turned by the inverse FFT through multiples of 90 degrees only, so from
+    # the second stage on every value is zero or one of the sums Y0 + j^n Y64 + (-1)^n Y128, exactly. The
+    # rows set Y0 = -784 + 783j, Y64 = 32 + 128j and Y128 = -144 - 144j, which makes these -896 + 767j,
+    # -768 + 959j, -960 + 511j and -512 + 895j. Each part is one bit away from the limit, so a stuck bit in
+    # a limit compare of any of those stages reports a clip that the record does not have.
+    block_count = 3
+    length = FRAME * frame_count(block_count)
+    rows = unit_rows()
+    rows[0] = CalibrationRow(-1709, 1703, 1024, 0, 215, 128)
+    rows[64] = CalibrationRow(318, 1301, 1024, 0, 128, 128)
+    rows[128] = CalibrationRow(-1479, -1479, 1024, 0, 128, 128)
+    band_a = periodic_band(length, 280, [(64, 100, 0.0), (128, 100, 0.0)])
+    return Case("near_limit", block_count, Settings(), rows, band_a, [0] * length, 0.0, np.zeros(length))
+
+
+def build_flush_tag(word_bits):
+    # The inverse FFT's clip flags skip elements tagged as flush, and a wrong tag on the span-32 butterfly
+    # hides the even positions 224 to 254 of streams 8 and 9 and 160 to 190 of stream 10. With this tone,
+    # F0 4 has one value at the limit in the whole record, stream 10 at position 182, and nothing else that
+    # output_clip looks at. Other candidates clip elsewhere, so clip.hex holds F0 4, the one the bench pairs.
+    block_count = 1
+    length = FRAME * frame_count(block_count)
+    rows = unit_rows()
+    rows[3] = CalibrationRow(1924, 0, 1024, 0, 144, 128)
+    band_a = periodic_band(length, 0, [(3, 480, np.pi / 2)])
+    return Case("flush_tag", block_count, Settings(), rows, band_a, [0] * length, 0.0, np.zeros(length),
+                clip_by_candidate=True)
+
+
 BUILDERS = {
     "workload": build_workload,
     "pilot_low": build_pilot_low,
@@ -192,6 +301,13 @@ BUILDERS = {
     "pilot_reversed": build_pilot_reversed,
     "fullscale": build_fullscale,
     "impulse": build_impulse,
+    "clip": build_clip,
+    "square": build_square,
+    "twiddle_clip": build_twiddle_clip,
+    "rotation_clip": build_rotation_clip,
+    "single_clip": build_single_clip,
+    "near_limit": build_near_limit,
+    "flush_tag": build_flush_tag,
 }
 
 
@@ -222,12 +338,15 @@ def generate(case, folder, word_bits):
     expected = []
     final_estimates = []
     saturations = new_stats()
+    statuses = []
     first_run = None
     for first_frame in range(FIRST_CANDIDATE, FIRST_CANDIDATE + CANDIDATES):
         stats = new_stats()
+        clips = []
         output, estimates = run_slice(case.band_a, case.band_b, first_frame, case.block_count, case.settings,
-                                      case.rows, word_bits=word_bits, stats=stats)
+                                      case.rows, word_bits=word_bits, stats=stats, clips=clips)
         expected.extend(output)
+        statuses.append(record_clip(clips))
         phase, slope = estimates[-1]
         final_estimates.append(phase << 16 | (slope & 0xFFFF))
         saturations.update(stats)
@@ -247,6 +366,13 @@ def generate(case, folder, word_bits):
     write_lines(folder / "expect.hex", expected, 12)
     write_lines(folder / "estimate.hex", final_estimates, 32)
 
+    # clip.hex holds one status, so every candidate must agree. Where the sample count follows the
+    # alignment, the file holds the first candidate's, which a start with idle lanes pairs.
+    status = statuses[0]
+    if not case.clip_by_candidate and any(other != status for other in statuses):
+        raise SystemExit(f"case {case.name}: saturation status differs between candidates: {statuses}")
+    write_lines(folder / "clip.hex", status.lines(), 32)
+
     # Summary on the first candidate
     output, estimates, stats = first_run
     tracked = float_stitch(case.band_a, case.band_b, FIRST_CANDIDATE, case.block_count, case.rows,
@@ -258,7 +384,8 @@ def generate(case, folder, word_bits):
     units = ", ".join(f"{unit} {count}" for unit, count in sorted(stats.items())) or "none"
     print(f"{case.name:10s} W={word_bits} SNR {snr_db(output, tracked):5.1f} dB against the stitch with the "
           f"tracked rotation, {snr_db(output[tail:], ideal[tail:]):5.1f} dB with the true one (second half); "
-          f"saturations {sum(stats.values())} ({units}); final PHASE {phase} SLOPE {slope}")
+          f"saturations {sum(stats.values())} ({units}); final PHASE {phase} SLOPE {slope}; "
+          f"clip bits {status.spectrum_clip}{status.output_clip} CLIP_COUNT {status.clip_count:08x}")
 
 
 def main():

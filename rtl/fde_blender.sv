@@ -42,6 +42,7 @@ module fde_blender
   output logic                out_flush,
   output logic signed [W-1:0] out_re,
   output logic signed [W-1:0] out_im,
+  output logic                clip_event,
   input  logic                table_enable,
   input  logic                table_write,
   input  logic [7:0]          table_address,
@@ -74,6 +75,11 @@ module fde_blender
       saturate = {1'b1, {(W - 1){1'b0}}};
     else
       saturate = value[W-1:0];
+  endfunction
+
+  // A value at +2^(W-1)-1 or -2^(W-1)
+  function automatic logic at_limit(input logic signed [W-1:0] value);
+    at_limit = value[W-1] ? value[W-2:0] == '0 : &value[W-2:0];
   endfunction
 
   // slot tags
@@ -518,6 +524,36 @@ module fde_blender
     end else begin
       out_re <= '0;
       out_im <= '0;
+    end
+  end
+
+  // saturation flags
+  // The stage registers hold their values through slots without a bin, gaps and a core reset, so
+  // every compare is taken only with its own stage's bin and record tags. The weighted products are
+  // compared where they leave their delay line for the rotation.
+  logic calibrated_clip;
+  logic weighted_clip;
+  logic rotated_clip;
+  logic sum_clip;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      calibrated_clip <= 1'b0;
+      weighted_clip <= 1'b0;
+      rotated_clip <= 1'b0;
+      sum_clip <= 1'b0;
+      clip_event <= 1'b0;
+    end else begin
+      calibrated_clip <= data_valid[STAGE_CALIBRATED] && !slot_flush[STAGE_CALIBRATED]
+                         && (at_limit(calibrated_l_re) || at_limit(calibrated_l_im)
+                             || at_limit(calibrated_h_re) || at_limit(calibrated_h_im));
+      weighted_clip <= data_valid[STAGE_ROTATION] && !slot_flush[STAGE_ROTATION]
+                       && (at_limit(waiting_l_re) || at_limit(waiting_l_im)
+                           || at_limit(waiting_h_re) || at_limit(waiting_h_im));
+      rotated_clip <= data_valid[STAGE_SUM] && !slot_flush[STAGE_SUM]
+                      && (at_limit(rotated_re) || at_limit(rotated_im));
+      sum_clip <= out_valid && !out_flush && (at_limit(out_re) || at_limit(out_im));
+      clip_event <= calibrated_clip || weighted_clip || rotated_clip || sum_clip;
     end
   end
 

@@ -22,12 +22,18 @@ module fde_ifft
   output logic                out_flush,
   output logic signed [W-1:0] out_re,
   output logic signed [W-1:0] out_im,
+  output logic                clip_event,
   input  logic                table_enable,
   input  logic                table_write,
   input  logic [5:0]          table_address,
   input  logic [27:0]         table_wdata,
   output logic [27:0]         table_rdata
 );
+
+  // A value at +2^(W-1)-1 or -2^(W-1)
+  function automatic logic at_limit(input logic signed [W-1:0] value);
+    at_limit = value[W-1] ? value[W-2:0] == '0 : &value[W-2:0];
+  endfunction
 
   // Group 3 - i takes stream N on: twiddle (groups 2 to 0), BF2II, BF2I. Stream 11 leaves.
   logic                valid [12];
@@ -132,6 +138,31 @@ module fde_ifft
       .out_re    (re[B+2]),
       .out_im    (im[B+2])
     );
+  end
+
+  // saturation flags of the ten streams ahead of the last butterfly
+  // Stream registers hold their values through gaps and a core reset, so each compare takes the
+  // stream's own valid and flush tags.
+  logic [10:1] stream_clip;
+
+  for (genvar s = 1; s <= 10; s++) begin : clip_flag
+    logic clip;
+
+    always_ff @(posedge core_clk) begin
+      if (rst)
+        clip <= 1'b0;
+      else
+        clip <= valid[s] && !flush[s] && (at_limit(re[s]) || at_limit(im[s]));
+    end
+
+    assign stream_clip[s] = clip;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      clip_event <= 1'b0;
+    else
+      clip_event <= stream_clip != 10'd0;
   end
 
   assign table_rdata = table_data[0];

@@ -13,7 +13,9 @@ module fde_output
   input  logic signed [W-1:0] in_im,
   output logic                out_valid,
   output logic                out_block_start,
-  output logic signed [11:0]  out_sample
+  output logic signed [11:0]  out_sample,
+  output logic                clip_sample,
+  output logic                clip_block
 );
 
   // block position
@@ -59,6 +61,32 @@ module fde_output
   always_ff @(posedge core_clk) begin
     if (keep)
       out_sample <= sample;
+  end
+
+  // kept samples at the limit, and the first of each block
+  // The compare is on the word, whose limits map to exactly the output range's limits for W up to 12.
+  logic limit_hit;
+  logic block_head;
+  logic block_clipped;
+
+  assign limit_hit = keep & (in_re[W-2:0] == {(W - 1){~in_re[W-1]}});
+  assign block_head = position == 8'(OVERLAP);
+
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      block_clipped <= 1'b0;
+    else if (keep)
+      block_clipped <= limit_hit | (block_clipped & ~block_head);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      clip_sample <= 1'b0;
+      clip_block <= 1'b0;
+    end else begin
+      clip_sample <= limit_hit;
+      clip_block <= limit_hit & (block_head | ~block_clipped);
+    end
   end
 
 endmodule

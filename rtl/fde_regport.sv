@@ -28,6 +28,10 @@ module fde_regport (
   input  logic [15:0] block_count,
   input  logic [15:0] estimate_phase,
   input  logic [15:0] estimate_slope,
+  input  logic        spectrum_clip_event,
+  input  logic        output_clip_event,
+  input  logic        sample_clip_event,
+  input  logic        block_clip_event,
   output logic [7:0]  pilot1,
   output logic [7:0]  pilot2,
   output logic [15:0] span_inv,
@@ -55,6 +59,7 @@ module fde_regport (
   localparam logic [9:0] ADDRESS_PAIR_OFFSET = 10'h00a;
   localparam logic [9:0] ADDRESS_FIRST_FRAME = 10'h00b;
   localparam logic [9:0] ADDRESS_BLOCK_COUNT = 10'h00c;
+  localparam logic [9:0] ADDRESS_CLIP_COUNT = 10'h00d;
   localparam logic [9:0] ADDRESS_ID = 10'h00f;
   localparam logic [31:0] ID_VALUE = 32'h4644_0001;
 
@@ -221,6 +226,45 @@ module fde_regport (
       sticky <= sticky | sticky_set;
   end
 
+  // saturation status
+  // The events come from the blender, the inverse FFT and the output stage, far from this port, so
+  // each passes one relay flop on its way.
+  logic        spectrum_relay;
+  logic        output_relay;
+  logic        sample_relay;
+  logic        block_relay;
+  logic [1:0]  clip_sticky;
+  logic [31:0] clip_count;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      spectrum_relay <= 1'b0;
+      output_relay <= 1'b0;
+      sample_relay <= 1'b0;
+      block_relay <= 1'b0;
+    end else begin
+      spectrum_relay <= spectrum_clip_event;
+      output_relay <= output_clip_event;
+      sample_relay <= sample_clip_event;
+      block_relay <= block_clip_event;
+    end
+  end
+
+  // A kept sample at the limit also sets output_clip.
+  fde_clip_status u_clip_status (
+    .core_clk       (core_clk),
+    .rst            (rst),
+    .start          (start_request),
+    .spectrum_event (spectrum_relay),
+    .output_event   (output_relay | sample_relay),
+    .sample_event   (sample_relay),
+    .block_event    (block_relay),
+    .clear_write    (status_clear),
+    .clear_bits     (access_wdata[9:8]),
+    .sticky         (clip_sticky),
+    .clip_count     (clip_count)
+  );
+
   // table access
   logic        table_access;
   logic        table_granted;
@@ -291,6 +335,8 @@ module fde_regport (
   logic        register_read;
   logic        read_data_load;
   logic        read_data_clk;
+  logic [31:0] read_value;
+  logic [31:0] clip_read_value;
 
   always_comb begin
     case (access_address)
@@ -334,13 +380,27 @@ module fde_regport (
     .gated_clk   (read_data_clk)
   );
 
-  always_ff @(posedge read_data_clk) begin
+  always_comb begin
     if (rst)
-      reg_rdata <= 32'd0;
+      read_value = 32'd0;
     else if (table_read)
-      reg_rdata <= table_granted ? table_value : 32'd0;
+      read_value = table_granted ? table_value : 32'd0;
     else
-      reg_rdata <= register_space ? register_value : 32'd0;
+      read_value = register_space ? register_value : 32'd0;
+  end
+
+  // The saturation fields join the read data in a stage of their own at the register's input, which
+  // leaves the value of every other address as it was.
+  always_comb begin
+    clip_read_value = 32'd0;
+    if (!rst && register_read && access_address == ADDRESS_STATUS)
+      clip_read_value[9:8] = clip_sticky;
+    if (!rst && register_read && access_address == ADDRESS_CLIP_COUNT)
+      clip_read_value = clip_count;
+  end
+
+  always_ff @(posedge read_data_clk) begin
+    reg_rdata <= read_value | clip_read_value;
   end
 
 endmodule

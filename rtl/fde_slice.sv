@@ -255,6 +255,10 @@ module fde_slice
   logic [27:0] fft_table_rdata;
   logic [27:0] ifft_table_rdata;
   logic [63:0] calibration_table_rdata;
+  logic        spectrum_clip_event;
+  logic        output_clip_event;
+  logic        sample_clip_event;
+  logic        block_clip_event;
 
   fde_regport u_regport (
     .core_clk                 (core_clock),
@@ -281,6 +285,10 @@ module fde_slice
     .block_count              (block_count),
     .estimate_phase           (estimate_phase),
     .estimate_slope           (estimate_slope),
+    .spectrum_clip_event      (spectrum_clip_event),
+    .output_clip_event        (output_clip_event),
+    .sample_clip_event        (sample_clip_event),
+    .block_clip_event         (block_clip_event),
     .pilot1                   (pilot1),
     .pilot2                   (pilot2),
     .span_inv                 (span_inv),
@@ -402,6 +410,7 @@ module fde_slice
     .out_flush      (blend_flush),
     .out_re         (blend_re),
     .out_im         (blend_im),
+    .clip_event     (spectrum_clip_event),
     .table_enable   (calibration_table_enable),
     .table_write    (table_write),
     .table_address  (table_address),
@@ -454,6 +463,7 @@ module fde_slice
     .out_flush     (time_flush),
     .out_re        (time_re),
     .out_im        (time_im),
+    .clip_event    (output_clip_event),
     .table_enable  (ifft_table_enable),
     .table_write   (table_write),
     .table_address (table_address[5:0]),
@@ -471,7 +481,9 @@ module fde_slice
     .in_im           (time_im),
     .out_valid       (out_valid),
     .out_block_start (out_block_start),
-    .out_sample      (out_sample)
+    .out_sample      (out_sample),
+    .clip_sample     (sample_clip_event),
+    .clip_block      (block_clip_event)
   );
 
   // capture bus

@@ -107,6 +107,22 @@ name = "estimate_on_own_block"
 patch = "tests/faults/estimate_on_own_block.patch"
 fails = "bench:run/test=pilot"
 
+# saturation status
+[[fault]]
+name = "ifft_flag_without_valid"
+patch = "tests/faults/ifft_flag_without_valid.patch"
+fails = "bench"
+
+[[fault]]
+name = "counts_take_flush_blocks"
+patch = "tests/faults/counts_take_flush_blocks.patch"
+fails = "bench"
+
+[[fault]]
+name = "discarded_positions_counted"
+patch = "tests/faults/discarded_positions_counted.patch"
+fails = "bench"
+
 # scan clock inverted at the rxb clock mux, seen only at scan_out of the stitched netlist
 [[fault]]
 name = "rxb_scan_clock_inverted"
@@ -119,28 +135,36 @@ needs = ["build/flow/final/fde_slice.v"]
 # own checks of the routed slice and its hand-off views, each failed by one damaged built file
 [[fault]]
 name = "slow_mem_clk_root"
-build = "python3 tests/faults/spef_load.py build/handoff/1.0/fde_slice.spef mem_clk 0.2"
-command = "make check-clocks RELEASE=1.0 CORNER=SS"
+build = "python3 tests/faults/spef_load.py build/handoff/fde_slice.spef mem_clk 0.2"
+command = "make check-clocks CORNER=SS"
 says = "clocks SS: FAIL"
-needs = ["build/flow/final/fde_slice.def", "build/handoff/1.0/fde_slice.spef"]
+needs = ["build/flow/final/fde_slice.def", "build/handoff/fde_slice.spef"]
 
 [[fault]]
 name = "late_lane"
-build = "python3 tests/faults/spef_load.py build/handoff/1.0/fde_slice.spef rxa_data[3] 0.1"
-command = "make lane-report RELEASE=1.0"
+build = "python3 tests/faults/spef_load.py build/handoff/fde_slice.spef rxa_data[3] 0.1"
+command = "make lane-report"
 says = "miss: SS rxa_data[3] rise"
-needs = ["build/flow/final/fde_slice.def", "build/handoff/1.0/fde_slice.spef"]
+needs = ["build/flow/final/fde_slice.def", "build/handoff/fde_slice.spef"]
 
 [[fault]]
 name = "moved_abstract_pin"
-build = "python3 tests/faults/move_pin.py build/handoff/1.0/fde_slice.lef cap_in_data[0] 0.144"
-command = "make check-abstract RELEASE=1.0"
+build = "python3 tests/faults/move_pin.py build/handoff/fde_slice.lef cap_in_data[0] 0.144"
+command = "make check-abstract"
 says = "miss: pin cap_in_data[0]: +0.144 um along the west edge from the pin script"
-needs = ["build/flow/final/fde_slice.def", "build/handoff/1.0/fde_slice.lef"]
+needs = ["build/flow/final/fde_slice.def", "build/handoff/fde_slice.lef"]
 
 [[fault]]
 name = "raised_model_setup"
-build = "python3 tests/faults/model_arc.py build/handoff/1.0/fde_slice_ss.lib rxa_data[0] 100"
-command = "make check-model RELEASE=1.0"
+build = "python3 tests/faults/model_arc.py build/handoff/fde_slice_ss.lib rxa_data[0] 100"
+command = "make check-model"
 says = "miss: rxa_lanes setup func SS"
-needs = ["build/flow/final/fde_slice.def", "build/handoff/1.0/fde_slice.spef"]
+needs = ["build/flow/final/fde_slice.def", "build/handoff/fde_slice.spef"]
+
+# the chip keeps release 1.0's abstract
+[[fault]]
+name = "changed_abstract"
+build = "python3 tests/faults/move_pin.py build/handoff/fde_slice.lef cap_in_data[0] 0.144"
+command = "make check-lef"
+says = "lef: FAIL, the abstract differs from release 1.0's"
+needs = ["build/release/1.1/build/handoff/1.0/fde_slice.lef", "build/handoff/fde_slice.lef"]

@@ -83,6 +83,12 @@ module fde_tb_band (
     base_ns = base_ns + ns;
   endtask
 
+  // new rate from the next edge on, also only while the lanes are idle
+  task automatic retime(real half);
+    base_ns = edge_time(next_edge) - real'(next_edge) * half;
+    half_ns = half;
+  endtask
+
   // A line missing from the file leaves the fill value, which no 10-bit sample can have.
   task automatic load(string path, int count, output bit complete);
     for (int i = 0; i < MAX_SAMPLES; i++)

@@ -10,7 +10,8 @@ from model.float_reference import snr_db
 from model.make_cases import BUILDERS, MARGIN_FRAMES, REPOSITORY, generate, package_word_bits
 
 CASES = REPOSITORY / "tests" / "cases"
-DIGITS = {"meta.hex": 8, "config.hex": 11, "band_a.hex": 3, "band_b.hex": 3, "expect.hex": 3, "estimate.hex": 8}
+DIGITS = {"meta.hex": 8, "config.hex": 11, "band_a.hex": 3, "band_b.hex": 3, "expect.hex": 3, "estimate.hex": 8,
+          "clip.hex": 8}
 
 
 def read_hex(path, digits):
@@ -44,6 +45,10 @@ def test_case_format(name):
     assert len(files["config.hex"]) == writes
     assert len(files["expect.hex"]) == candidates * samples
     assert len(files["estimate.hex"]) == candidates
+    spectrum_clip, output_clip, clip_count = files["clip.hex"]
+    assert spectrum_clip in (0, 1) and output_clip in (0, 1)
+    assert clip_count >> 16 <= blocks and clip_count & 0xFFFF <= samples
+    assert output_clip or clip_count == 0
     assert 8 * frames >= 8 * (first + candidates - 1) + 192 * (blocks - 1) + 256 + 8 * MARGIN_FRAMES
     assert all(value < 1 << 10 for value in files["band_a.hex"] + files["band_b.hex"])
     assert all(value < 1 << 12 for value in files["expect.hex"])

@@ -1,0 +1,35 @@
+# Earlier releases, each built from its own commit in a folder of its own, included by the top Makefile
+
+# Release 1.0 is the layout of commit ec576a1. Release 1.1 is the saturation-status ECO on that routed
+# database, and its commit 6cdca9a builds both: release 1.0's layout (make final) and the ECO (make
+# eco1-layout). Release 1.2 is this checkout, and is checked against both of them.
+RELEASE_1.0_COMMIT := ec576a10194cb5c60bd06c7f7daf9f3fda77406e
+RELEASE_1.1_COMMIT := 6cdca9a223c5e7f3f134dc5ff2eb5167a48d42ef
+RELEASES := build/release
+
+# files that this release reads from the earlier ones
+RELEASE_1.1_TREE := $(RELEASES)/1.1
+RELEASE_1.0_LEF := $(RELEASE_1.1_TREE)/build/handoff/1.0/fde_slice.lef
+RELEASE_1.1_NETLIST := $(RELEASE_1.1_TREE)/build/eco1/layout/final/fde_slice.v
+RELEASE_1.1_DEF := $(RELEASE_1.1_TREE)/build/eco1/layout/final/fde_slice.def
+
+.PHONY: release-1.0-tree release-1.1-tree earlier-releases
+
+# A release's tree is the commit's files as committed, without its history.
+release-1.0-tree release-1.1-tree: release-%-tree: $(RELEASES)/%/Makefile
+
+$(RELEASES)/1.0/Makefile $(RELEASES)/1.1/Makefile: $(RELEASES)/%/Makefile:
+	rm -rf $(RELEASES)/$*
+	mkdir -p $(RELEASES)/$*
+	git archive $(RELEASE_$*_COMMIT) | tar -x -C $(RELEASES)/$*
+
+# Release 1.1's tree builds release 1.0's layout and hand-off views, then the ECO. Each make inside it keeps
+# its own stamps, so a second call rebuilds nothing.
+earlier-releases: $(RELEASES)/1.1/Makefile
+	$(MAKE) --no-print-directory -C $(RELEASE_1.1_TREE) FLOW_CPUS=$(FLOW_CPUS) FLOW_THREADS=$(FLOW_THREADS) \
+	  final eco1-layout
+	$(MAKE) --no-print-directory -C $(RELEASE_1.1_TREE) FLOW_CPUS=$(FLOW_CPUS) FLOW_THREADS=$(FLOW_THREADS) \
+	  build/handoff/1.0/fde_slice.lef RELEASE=1.0
+	sha256sum $(RELEASE_1.1_TREE)/build/flow/final/fde_slice.def $(RELEASE_1.1_DEF)
+
+$(RELEASE_1.0_LEF) $(RELEASE_1.1_NETLIST): earlier-releases
