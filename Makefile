@@ -12,6 +12,7 @@ all: place
 
 include mk/stamps.mk
 include tools/flow.mk
+include tools/equiv_release.mk
 include tools/sim.mk
 include mk/checks.mk
 include mk/releases.mk
