@@ -12,8 +12,9 @@ REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(REPOSITORY))
 
 from model.fde_model import (  # noqa: E402
-    BLOCK, FRAME, KEPT, CalibrationRow, Settings, config_writes, new_stats, record_clip, run_slice)
+    BLOCK, FRAME, KEPT, OVERLAP, CalibrationRow, Settings, config_writes, new_stats, record_clip, run_slice)
 from model.float_reference import float_stitch, snr_db, theta_estimate, theta_true  # noqa: E402
+from model.limit_levels import LIMIT_RECORDS  # noqa: E402
 from model.scenario import (  # noqa: E402
     BULK_DELAY, ToneSet, crossover_weights, delay_response, fir_response, make_rows, quantize_band,
     raised_cosine_step, random_tones)
@@ -294,6 +295,42 @@ def build_flush_tag(word_bits):
                 clip_by_candidate=True)
 
 
+def build_limit_bits(index):
+    # Only row 0 is set, so bin 0 alone reaches the compares, and the inverse FFT holds Y0 in every stage.
+    # Each band steps to its next level 64 samples into each block at F0 4, the frame that the bench pairs.
+    # The levels, found for WORD_BITS 11, put bin 0's values one LSB off the limits, a few bits and signs in
+    # each block. At other frames the steps fall elsewhere and the values clip.
+    row, levels = LIMIT_RECORDS[index]
+    block_count = len(levels)
+    length = FRAME * frame_count(block_count)
+    band_a = np.full(length, levels[-1][0])
+    band_b = np.full(length, levels[-1][1])
+    step = FRAME * FIRST_CANDIDATE + OVERLAP
+    band_a[:step] = levels[0][0]
+    band_b[:step] = levels[0][1]
+    for n, (level_a, level_b) in enumerate(levels):
+        band_a[step + KEPT * n:step + KEPT * (n + 1)] = level_a
+        band_b[step + KEPT * n:step + KEPT * (n + 1)] = level_b
+    rows = [CalibrationRow(0, 0, 0, 0, 0, 0)] * 129
+    rows[0] = CalibrationRow(*row)
+    return Case(f"limit_bits_{index + 1}", block_count, Settings(gain_shift=0), rows,
+                [int(v) for v in band_a], [int(v) for v in band_b], 0.0, np.zeros(length),
+                clip_by_candidate=True)
+
+
+def build_held_clip(word_bits):
+    # A tone in bin 127, which the last slot of every block carries, turns a quarter turn from block to
+    # block and lies on an axis after row 127 at F0 4. The weighted product of that bin saturates in
+    # every block and stays in the blender's stage registers through the idle gap that follows.
+    block_count = 12
+    length = FRAME * frame_count(block_count)
+    rows = unit_rows()
+    rows[127] = CalibrationRow(2047, -2047, 1024, 0, 255, 128)
+    band_a = periodic_band(length, 0, [(127, 400, np.pi / 2)])
+    return Case("held_clip", block_count, Settings(), rows, band_a, [0] * length, 0.0, np.zeros(length),
+                clip_by_candidate=True)
+
+
 BUILDERS = {
     "workload": build_workload,
     "pilot_low": build_pilot_low,
@@ -308,6 +345,11 @@ BUILDERS = {
     "single_clip": build_single_clip,
     "near_limit": build_near_limit,
     "flush_tag": build_flush_tag,
+    "held_clip": build_held_clip,
+    "limit_bits_1": lambda word_bits: build_limit_bits(0),
+    "limit_bits_2": lambda word_bits: build_limit_bits(1),
+    "limit_bits_3": lambda word_bits: build_limit_bits(2),
+    "limit_bits_4": lambda word_bits: build_limit_bits(3),
 }
 
 

@@ -3,9 +3,9 @@
 import numpy as np
 import pytest
 
-from model.fde_model import (BLOCK, KEPT, OVERLAP, BlockClip, ClipStatus, add_clip_count, blend, fft_inverse,
-                             new_stats, output_limits, process_block, record_clip, record_samples, run_slice,
-                             tracker_update, word_limits)
+from model.fde_model import (BLOCK, KEPT, OVERLAP, BlendResult, BlockClip, ClipStatus, add_clip_count, blend,
+                             block_clip, fft_inverse, new_stats, output_limits, output_sample, process_block,
+                             record_clip, record_samples, run_slice, tracker_update, word_limits)
 from model.make_cases import BUILDERS, CANDIDATES, FIRST_CANDIDATE, package_word_bits
 from test_cases import CASES, read_hex
 
@@ -239,3 +239,79 @@ def test_flush_tag_case():
               if at_limit(value)]
     assert limits == [(9, 182)]
     assert stages[9][182][0] in word_limits(WORD_BITS) or stages[9][182][1] in word_limits(WORD_BITS)
+
+
+# One LSB off the limit in every bit that a compare reads
+
+BLENDER_COMPARES = ("calibrated L", "calibrated H", "weighted L", "weighted H", "rotated H", "sum")
+LIMIT_CASES = [name for name in BUILDERS if name.startswith("limit_bits_")]
+
+
+def limit_reach(name):
+    """(compare, part) -> {(bit, sign)} reached one LSB off the limit at F0 4, and the blocks' clips.
+
+    A reached entry is also checked the other way: the same value at the limit makes the block clip."""
+    case, results = case_blocks(name, FIRST_CANDIDATE)
+    low, high = word_limits(WORD_BITS)
+    reach = {}
+    clips = []
+    for estimate, result in results:
+        clips.append(result.clip)
+        blended = blender_values(case, estimate, result)
+        stages = []
+        fft_inverse(result.slots, word_bits=WORD_BITS, stages=stages)
+        samples = [re for re, _ in result.inverse[OVERLAP:]]
+        places = [(compare, part, value)
+                  for values in blended for compare, pair in zip(BLENDER_COMPARES, values.values())
+                  for part, value in zip(("re", "im"), pair)]
+        places += [(f"stream {index + 1}", part, value) for index, stage in enumerate(stages)
+                   for pair in stage for part, value in zip(("re", "im"), pair)]
+        places += [("output", "re", value) for value in samples]
+        for compare, part, value in places:
+            bit = one_bit_off(value)
+            if bit is None:
+                continue
+            limit = high if value > 0 else low
+            assert value ^ (1 << bit) == limit
+            pair = (limit, 0) if part == "re" else (0, limit)
+            if compare == "output":
+                assert block_clip([], [], [output_sample(limit, WORD_BITS)], WORD_BITS).samples == 1
+            elif compare.startswith("stream"):
+                assert block_clip([], [[pair]], [], WORD_BITS).inverse
+            else:
+                fields = [(0, 0)] * len(BLENDER_COMPARES)
+                fields[BLENDER_COMPARES.index(compare)] = pair
+                counterpart = BlendResult(fields[5], *fields[:5])
+                assert counterpart.values()[BLENDER_COMPARES.index(compare)] == pair
+                assert block_clip([counterpart], [], [], WORD_BITS).spectrum
+            reach.setdefault((compare, part), set()).add((bit, "+" if value > 0 else "-"))
+    return reach, clips
+
+
+def test_limit_bits_cases():
+    reach = {}
+    for name in LIMIT_CASES:
+        assert clip_file(name) == ClipStatus(), name
+        case_reach, clips = limit_reach(name)
+        assert set(clips) == {BlockClip(False, False, 0)}, name
+        for key, reached in case_reach.items():
+            reach.setdefault(key, set()).update(reached)
+
+    # every compare input of the blender, the ten streams and the output, every bit and both signs
+    every = {(bit, sign) for bit in range(WORD_BITS - 1) for sign in "+-"}
+    inputs = [(compare, part) for compare in BLENDER_COMPARES for part in ("re", "im")]
+    inputs += [(f"stream {index}", part) for index in range(1, 11) for part in ("re", "im")]
+    inputs += [("output", "re")]
+    assert {key: every - reach.get(key, set()) for key in inputs} == {key: set() for key in inputs}
+
+
+def test_held_clip_case():
+    # the weighted product of bin 127, the last bin of a block, is at the limit in every block at F0 4
+    assert clip_file("held_clip").spectrum_clip == 1
+    case, results = case_blocks("held_clip", FIRST_CANDIDATE)
+    low, high = word_limits(WORD_BITS)
+    for estimate, result in results:
+        last = result.bands[254]
+        assert last.bin_valid and last.k == 127 and not any(bands.bin_valid for bands in result.bands[255:])
+        blended = blend(last, case.rows[127], *estimate, case.settings.pilot1, case.settings.pilot2, WORD_BITS)
+        assert at_limit(blended.low_weighted) and not at_limit(blended.low_cal)
