@@ -576,6 +576,22 @@ module fde_tb;
              name, case_frames, first_candidate, first_candidate + candidates - 1, case_blocks, config_count);
   endtask
 
+  // table words as the configurations of this run left them
+  logic [31:0] table_words [10'h100:10'h3FF];
+  bit          table_known [10'h100:10'h3FF];
+
+  task automatic config_write(logic [47:0] word);
+    reg_write32(word[41:32], word[31:0]);
+    if (word[41:32] >= 10'h100) begin
+      table_words[word[41:32]] = word[31:0];
+      table_known[word[41:32]] = 1'b1;
+    end
+  endtask
+
+  function automatic bit table_differs(logic [47:0] word);
+    return !table_known[word[41:32]] || table_words[word[41:32]] !== word[31:0];
+  endfunction
+
   // The configuration's own register writes; control_only leaves the tables as they are.
   task automatic apply_config(bit control_only);
     for (int i = 0; i < config_count; i++) begin
@@ -586,8 +602,43 @@ module fde_tb;
         return;
       end
       if (!control_only || word[41:32] < 10'h100)
-        reg_write32(word[41:32], word[31:0]);
+        config_write(word);
     end
+  endtask
+
+  // Writes the control registers, and only the table words that differ from what an earlier configuration
+  // of this run wrote, so it must follow apply_config in the same run. A calibration row is written whole,
+  // word 0 and then word 1, because word 1 takes word 0 from the staging register.
+  task automatic apply_changed_config();
+    int i;
+    int writes;
+    i = 0;
+    writes = 0;
+    while (i < config_count) begin
+      logic [47:0] word;
+      word = config_words[i];
+      if (word[47:42] != 6'd0) begin
+        fail($sformatf("case %s: config.hex line %0d is missing or not an address", case_name, i + 1));
+        return;
+      end
+      if (word[41:32] >= CAL && !word[32] && i + 1 < config_count
+          && config_words[i + 1][41:32] == (word[41:32] | 10'h001)) begin
+        if (table_differs(word) || table_differs(config_words[i + 1])) begin
+          config_write(word);
+          config_write(config_words[i + 1]);
+          writes += 2;
+        end
+        i += 2;
+      end else begin
+        if (word[41:32] < 10'h100 || table_differs(word)) begin
+          config_write(word);
+          writes++;
+        end
+        i++;
+      end
+    end
+    $display("case %s: %0d of %0d register writes, the other table words already hold their values", case_name,
+             writes, config_count);
   endtask
 
   // value a table address holds after the configuration, if the configuration writes it
@@ -1776,15 +1827,35 @@ module fde_tb;
 
     load_case("fullscale");
     apply_config(1'b0);
-    test_clip_gaps();
+    test_clip_gaps(1'b1, "fullscale at half rate");
+
+    test_limit_bits();
+  endtask
+
+  // Bin 0 alone reaches the compares, and its products, its band sum and every inverse-FFT stage and
+  // output sample (all equal to that sum) take each value one LSB off the limit, in each bit and sign,
+  // in one block or another of these records. Nothing reaches a limit, so both bits and counts stay 0.
+  task automatic test_limit_bits();
+    for (int index = 1; index <= 4; index++) begin
+      string name;
+      name = $sformatf("limit_bits_%0d", index);
+      load_case(name);
+      if (index == 1)
+        apply_config(1'b0);
+      else
+        apply_changed_config();
+      if (clip_expect[0][0] !== 1'b0 || clip_expect[1][0] !== 1'b0 || clip_expect[2][31:0] !== 32'h0)
+        fail({"case ", name, ": the model's record sets a clip bit or a count"});
+      full_record(name, 1'b0, 1'b0, 0.3, case_blocks);
+    end
   endtask
 
   // E1: clips just before an idle gap. Forwarded clocks at half rate leave the engine idle for about
   // 270 cycles a block, and 80 cycles without out_valid are longer than the 64 positions that are never
-  // kept, so the whole engine is idle then. In gaps that follow a kept sample at the limit the clip bits
-  // are cleared and must stay clear, and CLIP_COUNT must already hold every kept sample at the limit
-  // that came out before the gap.
-  task automatic test_clip_gaps();
+  // kept, so the whole engine is idle then. In gaps after the first block (with after_clip_sample, only
+  // those that follow a kept sample at the limit) the clip bits are cleared and must stay clear, and
+  // CLIP_COUNT must already hold every kept sample at the limit that came out before the gap.
+  task automatic test_clip_gaps(bit after_clip_sample, string what);
     real nominal;
     int  started;
     int  gaps;
@@ -1806,7 +1877,8 @@ module fde_tb;
     while (blocks_seen < case_blocks - 5 && $realtime < limit) begin
       @(negedge core_clk);
       quiet = out_valid === 1'b1 ? 0 : quiet + 1;
-      if (quiet == 80 && (held_sample === OUTPUT_HIGH || held_sample === OUTPUT_LOW)) begin
+      if (quiet == 80 && (after_clip_sample ? held_sample === OUTPUT_HIGH || held_sample === OUTPUT_LOW
+                                            : blocks_seen > 0)) begin
         int          samples_before;
         logic [31:0] status;
         logic [31:0] count;
@@ -1835,15 +1907,15 @@ module fde_tb;
       end
     end
     if (gaps < 2)
-      fail($sformatf("only %0d idle gaps after a kept sample at the limit were checked, at least 2 needed", gaps));
+      fail($sformatf("%s: only %0d idle gaps were checked, at least 2 needed", what, gaps));
     else
-      $display("clip bits cleared and checked in %0d idle gaps after a kept sample at the limit", gaps);
+      $display("%s: clip bits cleared and checked in %0d idle gaps", what, gaps);
 
     stop_record(case_blocks, started);
     wait_idle(12000.0);
-    check_outputs(started, "fullscale at half rate");
-    check_estimates("fullscale at half rate");
-    check_clean_status("fullscale at half rate");
+    check_outputs(started, what);
+    check_estimates(what);
+    check_clean_status(what);
     accept_outputs = 1'b0;
     stop_frames();
     rx_period = nominal;
@@ -1952,6 +2024,14 @@ module fde_tb;
     if (clip_expect[0][0] !== 1'b0 || clip_expect[1][0] !== 1'b1 || clip_expect[2][31:0] !== 32'h0)
       fail("case flush_tag: the model's record must set output_clip alone, with no count");
     full_record("flush_tag", 1'b0, 1'b0, 0.3, case_blocks);
+
+    // The weighted product of bin 127, the last bin of each block, saturates in every block and is held
+    // through the idle gap after it, where spectrum_clip is cleared and must stay clear.
+    load_case("held_clip");
+    apply_config(1'b0);
+    if (clip_expect[0][0] !== 1'b1)
+      fail("case held_clip: the model's record must set spectrum_clip");
+    test_clip_gaps(1'b0, "held_clip at half rate");
   endtask
 
   // last block count short of the whole record after which the flush carries kept samples at the limit
