@@ -123,6 +123,16 @@ name = "discarded_positions_counted"
 patch = "tests/faults/discarded_positions_counted.patch"
 fails = "bench"
 
+[[fault]]
+name = "weighted_flag_without_valid"
+patch = "tests/faults/weighted_flag_without_valid.patch"
+fails = "bench:run/test=clip"
+
+[[fault]]
+name = "ifft_limit_drops_bit0"
+patch = "tests/faults/ifft_limit_drops_bit0.patch"
+fails = "bench:run/test=fullscale"
+
 # scan clock inverted at the rxb clock mux, seen only at scan_out of the stitched netlist
 [[fault]]
 name = "rxb_scan_clock_inverted"
