@@ -235,4 +235,4 @@ written.
      - minor
      - None in the design. A unit bench of the count module drives both counts to their stops, and the run record
        says that the top-level bench does not reach them.
-     - ``tests/unit/clip`` (CI step ``eco1-units``)
+     - ``tests/unit/clip`` (CI step ``clip-status-unit``)

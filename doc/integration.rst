@@ -13,23 +13,24 @@ each names the commit whose layout it describes. After a layout is rebuilt, ``ma
 ``make check-clocks CORNER=FF`` are run and then ``make integration-tables``, which fails rather than write a table
 from a missing or stale input.
 
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 adds the saturation status (``STATUS`` bits 8 and 9 and ``CLIP_COUNT`` at 0x00D, interface specification,
-section Saturation status) as an ECO on release 1.0's routed database. For the chip:
+Release 1.1 added the saturation status (``STATUS`` bits 8 and 9 and ``CLIP_COUNT`` at 0x00D, interface
+specification, section Saturation status) as an ECO on release 1.0's routed database. Release 1.2 carries the same
+function in its sources and is a new layout of them, built with release 1.0's floorplan, pin plan, constraints and
+flow. For the chip:
 
-- The outline, the pins, their order and the supply pins are unchanged. Release 1.1's abstract is byte for byte
-  release 1.0's, which ``make check-lef`` holds in every sign-off run, so a chip floorplanned with 1.0's LEF needs
-  no change.
-- The clock trees are 1.0's, with 57 flops added on ``core_clk`` leaves. ``core_clk`` insertion at the latest
-  register is 228.9 ps (1.0: 228.7 ps) and its skew 23.7 ps, as in the tables below.
-- The register map gains the two sticky bits and ``CLIP_COUNT``. Software that never reads them sees release 1.0's
-  behaviour, since both bits read 0 unless a record clips and 0x00D read 0 in release 1.0.
-- The 57 new flops are on scan chains 5 to 9, so those chains are longer, and the tester's shift count follows the
-  longest chain (table below).
-- The timing views, netlist, SPEF and SDC come from the ECO's database and must replace 1.0's. Their agreement with
-  the flat block is under Hand-off views.
+- The outline, the pins, their order and the supply pins are unchanged. The LEF is byte for byte release 1.0's (and
+  so 1.1's), which ``make check-lef`` holds in every sign-off run, so a chip floorplanned with 1.0's LEF needs no
+  change.
+- The register map is release 1.1's. The routed netlist is proved equal to release 1.1's routed netlist with scan
+  held off (run record "Release 1.2").
+- Placement, clock trees and routing are new, so the timing views, netlist, SPEF, SDC and the per-lane report must
+  replace 1.1's. Insertion and skew are in the tables below, and the views' agreement with the flat block is under
+  Hand-off views.
+- The scan chains are stitched anew by location, still 16, and the tester's shift count follows the longest chain
+  (table below).
 
 Outline and pins
 ================
@@ -288,9 +289,8 @@ SRAM figures rest on their Liberty views and the specified 1.5 mW each, so the b
 Hand-off views
 ==============
 
-``make handoff`` builds every view of release 1.1 from the ECO's routed database into ``build/handoff/1.1/``, and
-``make handoff RELEASE=1.0`` those of release 1.0 into ``build/handoff/1.0/``. Each view can also be built alone by
-its path.
+``make handoff`` builds every view from the routed database into ``build/handoff/``. Each view can also be built
+alone by its path. Release 1.0's and 1.1's views are built from their own commits (README, section How to build).
 
 .. list-table::
    :header-rows: 1
@@ -301,38 +301,38 @@ its path.
      - Command
    * - ``fde_slice.gds``
      - layout, merged with the standard cells and the SRAM macros
-     - ``make build/handoff/1.1/fde_slice.gds``
+     - ``make build/handoff/fde_slice.gds``
    * - ``fde_slice.lef``
      - abstract: outline, pins, obstructions on every metal layer, supply pins on M9
-     - ``make build/handoff/1.1/fde_slice.lef``
+     - ``make build/handoff/fde_slice.lef``
    * - ``fde_slice_ss.lib``, ``fde_slice_ff.lib``
      - late timing models of functional mode at SS (0.63 V, 100 C) and FF, each from a session with only that
        corner and mode
-     - ``make build/handoff/1.1/fde_slice_ss.lib``, and the same for ``_ff``
+     - ``make build/handoff/fde_slice_ss.lib``, and the same for ``_ff``
    * - ``fde_slice_shift_ss.lib``, ``fde_slice_shift_ff.lib``
      - late timing models of shift mode at SS and FF
-     - ``make build/handoff/1.1/fde_slice_shift_ss.lib``, and the same for ``_ff``
+     - ``make build/handoff/fde_slice_shift_ss.lib``, and the same for ``_ff``
    * - ``*_early.lib`` beside each of the four
      - early view of the same model, for hold
      - built with its late view
    * - ``fde_slice.v``
      - routed netlist with the SRAMs as macro instances, without fill, tap and decap cells
-     - ``make build/handoff/1.1/fde_slice.v``
+     - ``make build/handoff/fde_slice.v``
    * - ``fde_slice.spef``
      - extracted parasitics of the routed block, one set for every corner
-     - ``make build/handoff/1.1/fde_slice.spef``
+     - ``make build/handoff/fde_slice.spef``
    * - ``fde_slice_func.sdc``, ``fde_slice_shift.sdc``
      - the block's constraints in each mode, with the port budgets' reference registers named
-     - ``make build/handoff/1.1/fde_slice_func.sdc``, and the same for ``_shift``
+     - ``make build/handoff/fde_slice_func.sdc``, and the same for ``_shift``
    * - ``fde_slice_lanes.txt``
      - per-lane data-to-clock arrival at the capture flops, at SS and FF
-     - ``make build/handoff/1.1/fde_slice_lanes.txt``
+     - ``make build/handoff/fde_slice_lanes.txt``
 
-``make check-model`` compares each view with the flat routed block, port group by port group, and in the release 1.1
-run (run record "Release 1.1") every one of the 80 rows agreed within 2 ps, the largest difference being 1.5 ps. Hold from the inputs is no
-longer optimistic (model less flat 0.0 to -0.1 ps). Setup stays up to 1.5 ps optimistic from the receive lanes and
-``cap_in`` at SS (0.4 to 0.7 ps at FF) and up to 1.0 ps to the outputs, so the chip keeps 1.5 ps of setup margin at
-the block's inputs and 1.0 ps at its outputs when it times from the views.
+``make check-model`` compares each view with the flat routed block, port group by port group, and in the release 1.2
+run (run record "Release 1.2") every one of the 80 rows agreed within 2 ps, the largest difference being 1.7 ps (the
+model pessimistic). Hold agrees within 0.1 ps either way. Setup stays up to 1.5 ps optimistic from the receive lanes
+at SS (0.7 ps at FF) and up to 1.4 ps to the outputs (``cap_out`` in shift mode), so the chip keeps 1.5 ps of setup
+margin at the block's inputs and outputs when it times from the views.
 
 The Liberty views model the block from its ports and leave out the paths inside it. The chip reads each late view
 with ``read_liberty -max`` and its early view with ``read_liberty -min``, and sets a derate of 1.0 on the block's
@@ -342,4 +342,5 @@ block is in the run record "Hand-off views and their checks". For flat timing, t
 the netlist and the SPEF instead. At each release the per-lane report is committed as ``runs/lanes_<commit>.txt``,
 named by the commit of the layout it measures. For release 1.0 it is `runs/lanes_ec576a1.txt
 <../runs/lanes_ec576a1.txt>`_ and for release 1.1 `runs/lanes_dd58a86.txt <../runs/lanes_dd58a86.txt>`_, which give
-every lane's data-to-clock arrival at SS and FF. The ECO does not touch the receive lanes, and the two reports agree.
+every lane's data-to-clock arrival at SS and FF. The ECO does not touch the receive lanes, and those two reports agree.
+Release 1.2's lanes are routed anew, and its report is named under Release 1.2 in the README.

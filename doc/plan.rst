@@ -931,8 +931,8 @@ cells than release 1.0 (48,934 cells).
 ECO method
 ----------
 
-Release 1.0's RTL, constraints and layout scripts stay as they are, so make rebuilds 1.0's routed database exactly.
-The change to the RTL, the model and the bench is kept as three patches in ``eco/``, which make applies to a copy of
+Release 1.0's RTL, constraints and layout scripts stayed as they were, so make rebuilt 1.0's routed database exactly.
+The change to the RTL, the model and the bench was kept as three patches in ``eco/``, which make applies to a copy of
 the sources in ``build/eco1/src`` (``make eco1-source``). The patched model writes the copy's vectors, and release
 1.0's synthesis script synthesizes the copy (``make eco1-synth``).
 
@@ -955,3 +955,29 @@ The sign-off configuration ``signoff/fde_slice_eco1.toml`` includes the same loc
 layout to 1.0's with a ``[frozen]`` table: ports, pins, pin order and outline, and placement and clock tree except
 what the ECO adds. Its goals bound the cells added and removed and the nets routed again, from the trial ECO run
 (run record "Release 1.1 ECO").
+
+The ECO's scripts, patches and configuration stay in the history: commit 6cdca9a builds release 1.0's layout and
+then the ECO on it (``make final eco1-layout``), and ``make earlier-releases`` does so in ``build/release/1.1``.
+
+Release 1.2: rebuilt from the sources
+=====================================
+
+Release 1.1 exists only as patches on release 1.0's sources and an ECO on its routed database. The next jobs on
+the block, power and area recovery first, start from sources that carry the released function, so release 1.2
+folds the saturation status into the RTL, the model and the bench, and builds the block from them with release
+1.0's floorplan, pin plan, constraints and flow settings. It changes no function and tunes nothing.
+
+The sources are release 1.1's, so synthesis gives the netlist that the ECO copied its cones from, and the registers
+pair one to one with 1.1's routed netlist. The outline follows from the cell area at 52% utilization
+(``flow/floorplan.py``), and the 251 added cells leave the die at 212.76 x 106.38 um, so the pins, the SRAM row and
+the supply grid are release 1.0's and the chip keeps the same abstract.
+
+Three checks tie release 1.2 to the earlier ones:
+
+- ``make check-lef`` holds the LEF equal to the one that release 1.0's layout gives.
+- ``make equiv-release`` proves the routed netlist of 1.2 equal to release 1.1's routed ECO netlist with scan held
+  off.
+- The sign-off configuration keeps the ECO's planted faults, now as patches on the sources.
+
+Releases 1.0 and 1.1 are built from commits ec576a1 and 6cdca9a (``mk/releases.mk``).
+
