@@ -189,8 +189,7 @@ HANDOFF_JOBS ?= 2
 
 signoff:
 	$(SIGNOFF_MAKE) final sram-views
-	$(SIGNOFF_MAKE) -j $(HANDOFF_JOBS) handoff
-	$(SIGNOFF_MAKE) earlier-releases
+	$(SIGNOFF_MAKE) -j $(HANDOFF_JOBS) handoff earlier-releases
 	mkdir -p $(CHECKS)
 	rm -f $(SIGNOFF_SUMMARY) $(CHECKS)/signoff_failed
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CPUS) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; \
