@@ -16,20 +16,3 @@ fde_slice,setup_slack_ns,0.045333
 fde_slice,synth_cells,48673
 fde_slice,timed_endpoints,47510
 fde_slice,wire_length_um,271984
-fde_slice_eco1,bench_capacity_msps,748.65
-fde_slice_eco1,bench_output_msps,719.931
-fde_slice_eco1,bench_stream_end_ns,8908.01
-fde_slice_eco1,bench_stream_start_ns,5441.01
-fde_slice_eco1,cell_area_um2,8972.65
-fde_slice_eco1,core_area_um2,21273.4
-fde_slice_eco1,die_area_um2,22633.4
-fde_slice_eco1,excepted_endpoints,1642
-fde_slice_eco1,exceptions,26
-fde_slice_eco1,hold_slack_ns,0.011092
-fde_slice_eco1,max_delays_ns,5.222
-fde_slice_eco1,period_ns,1
-fde_slice_eco1,power_mw,31.2031
-fde_slice_eco1,setup_slack_ns,0.045376
-fde_slice_eco1,synth_cells,48924
-fde_slice_eco1,timed_endpoints,47738
-fde_slice_eco1,wire_length_um,280558
