@@ -24,11 +24,12 @@ $(RELEASES)/1.0/Makefile $(RELEASES)/1.1/Makefile: $(RELEASES)/%/Makefile:
 	git archive $(RELEASE_$*_COMMIT) | tar -x -C $(RELEASES)/$*
 
 # Release 1.1's tree builds release 1.0's layout and hand-off views, then the ECO. Each make inside it keeps
-# its own stamps, so a second call rebuilds nothing.
+# its own stamps, so a second call rebuilds nothing. Its steps must run one after another (-j1): run beside
+# each other, the ECO's synthesis and the layout steps trip over the flow's shared results.
 earlier-releases: $(RELEASES)/1.1/Makefile
-	$(MAKE) --no-print-directory -C $(RELEASE_1.1_TREE) FLOW_CPUS=$(FLOW_CPUS) FLOW_THREADS=$(FLOW_THREADS) \
+	$(MAKE) -j1 --no-print-directory -C $(RELEASE_1.1_TREE) FLOW_CPUS=$(FLOW_CPUS) FLOW_THREADS=$(FLOW_THREADS) \
 	  final eco1-layout
-	$(MAKE) --no-print-directory -C $(RELEASE_1.1_TREE) FLOW_CPUS=$(FLOW_CPUS) FLOW_THREADS=$(FLOW_THREADS) \
+	$(MAKE) -j1 --no-print-directory -C $(RELEASE_1.1_TREE) FLOW_CPUS=$(FLOW_CPUS) FLOW_THREADS=$(FLOW_THREADS) \
 	  build/handoff/1.0/fde_slice.lef RELEASE=1.0
 	sha256sum $(RELEASE_1.1_TREE)/build/flow/final/fde_slice.def $(RELEASE_1.1_DEF)
 
