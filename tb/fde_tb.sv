@@ -1894,14 +1894,13 @@ module fde_tb;
           $display("idle gap at %0.1f ns after output sample %0d of block %0d, CLIP_COUNT %s", $realtime,
                    valid_in_block - 1, blocks_seen - 1, hex32(count));
           if ((status & CLIP_BITS) != 32'h0)
-            fail($sformatf("STATUS %s in an idle gap after a kept sample at the limit, clip bits cleared in the gap",
-                           hex32(status)));
+            fail($sformatf("%s: STATUS %s in an idle gap, clip bits cleared in the gap", what, hex32(status)));
           if (count !== expected_count)
             fail($sformatf("CLIP_COUNT %s in an idle gap, the %0d samples so far give %s", hex32(count),
                            seen_count, hex32(expected_count)));
           read_status(status);
           if (seen_count == samples_before && (status & CLIP_BITS) != 32'h0)
-            fail($sformatf("STATUS %s later in the same idle gap", hex32(status)));
+            fail($sformatf("%s: STATUS %s later in the same idle gap", what, hex32(status)));
         end
         quiet = 0;
       end
