@@ -184,7 +184,9 @@ written.
      - serious
      - Every flag is qualified by its own stage's valid and by not flush, and every flag flop is reset.
      - ``test=reset_core`` (a core reset while a record clips, a read in the first cycle after the reset ends),
-       ``test=fullscale`` (both bits cleared in engine-idle gaps stay clear), fault ``ifft_flag_without_valid``
+       ``test=fullscale`` and ``test=clip`` (both bits cleared in engine-idle gaps stay clear, with kept samples
+       and with bin 127's weighted product at the limit before the gap), faults ``ifft_flag_without_valid`` and
+       ``weighted_flag_without_valid``
    * - E2
      - Bin 40 with a weight of 1.9 saturates at the weight stage and again at the doubled two-band sum 25 cycles
        later, in both parts. Separate flags reaching one counter add 2 to 4 for one bin.
