@@ -282,6 +282,16 @@ whose record gave the area another way shows "not kept".
      - 0
      - n/a
      - `Release 1.1 <release_1.1.rst>`_, section Mutants, faults and DRC
+   * - mutants-1.2
+     - 5e3b115
+     - limit_bits and held_clip cases, faults, mutant check with the default draw and seeds 1 and 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Limit compares, faults and mutant draws after release 1.1 <mutants_1.2.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
