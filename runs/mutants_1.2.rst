@@ -121,13 +121,14 @@ from the others. None exists, since each stream has one compare for all position
 Held products and the calibration compare
 =========================================
 
-A flag taken without its valid shows only where a stage register holds a value at the limit that was not looked
-at with its valid, or after the sticky bit was cleared. In an idle gap the blender's stage registers hold the
-values of slot 254 (bin 127), the last slot of a block that carries a bin. The weighted product of that bin can
-sit at the limit (a row's weight adds up to 1.99 on top of the calibration), and the case ``held_clip`` makes it do
-so in every block: a bin-127 tone that lies on an axis after row 127 at F0 4 and turns a quarter turn a block.
-``test=clip`` runs it with the forwarded clocks at half rate, clears both clip bits in every idle gap after the
-first block and checks that they stay clear, as ``test=fullscale`` does for kept samples at the limit.
+A flag taken without its valid shows only where a stage register holds a value at the limit that was not looked at
+with its valid, or after the sticky bit was cleared. In an idle gap the blender's calibrated, weighted and rotated
+stage registers hold the values of slot 254 (bin 127), the last slot of a block that carries a bin, and the sum
+register holds the zero of slot 255. The weighted product of that bin can sit at the limit (a row's weight adds up
+to 1.99 on top of the calibration), and the case ``held_clip`` makes it do so in every block: a bin-127 tone that
+lies on an axis after row 127 at F0 4 and turns a quarter turn a block. ``test=clip`` runs it with the forwarded
+clocks at half rate, clears both clip bits in every idle gap after the first block and checks that they stay clear,
+as ``test=fullscale`` does for kept samples at the limit.
 
 The calibrated product of bin 127 cannot reach the limit (at most 922, as above), and bins 0 and 128, the only
 ones that can, ride in slots 0 and 1, which slots with bins follow on the next cycles. After a record the flush
