@@ -51,12 +51,13 @@ on three choices:
 - Each band is a DC level that steps once per block, 64 samples into it at F0 4, the frame that the bench
   pairs. Bin 0 of a block then depends only on the two levels around its step.
 
-A calibrated product above +922 or below -922 can only come from bin 0 or 128, since a 10-bit band gives at most
-326 at any other bin and a row multiplies by at most 2.83. Each band has room for one such value a block, so an
-input's 18 patterns of bits 0 to 8 take a block each, and the records need at least 18 blocks between them. ``model/limit_levels.py`` chose row 0 of each record and the levels
-block by block: each block takes the level pair that reaches the most patterns not yet reached, with no value at
-or past a limit anywhere, and steps towards the next useful pair where none is in reach. Running it gives the
-table in the file again (59 s), and it ends with 240 of 240 (value, pattern) pairs of bin 0.
+A calibrated product above +922 or below -922 can only come from bin 0 or 128, since a 10-bit band gives at most 326
+at any other bin and a row multiplies by at most 2.83. Each band has room for one such value a block, so an input's
+18 patterns of bits 0 to 8 take a block each, and the records need at least 18 blocks between them.
+``model/limit_levels.py`` chose row 0 of each record and the levels block by block: each block takes the level pair
+that reaches the most patterns not yet reached, with no value at or past a limit anywhere, and steps towards the
+next useful pair where none is in reach. Running it gives the table in the file again (59 s), and it ends with 240
+of 240 (value, pattern) pairs of bin 0.
 
 ``tests/model/test_clip.py`` (``test_limit_bits_cases``) checks the records with the whole model at F0 4: every
 block's clip status is clear, the clip file of each record is all zero, and every one of the 33 inputs reaches
@@ -130,13 +131,13 @@ lies on an axis after row 127 at F0 4 and turns a quarter turn a block. ``test=c
 clocks at half rate, clears both clip bits in every idle gap after the first block and checks that they stay clear,
 as ``test=fullscale`` does for kept samples at the limit.
 
-The calibrated product of bin 127 cannot reach the limit (at most 922, as above), and bins 0 and 128, the only
-ones that can, ride in slots 0 and 1, which slots with bins follow on the next cycles. After a record the flush
-blocks leave zeros in the stage. So no stimulus at the ports holds a calibrated product at the limit without its
-valid in a gap, and ``held_clip`` cannot be built for that compare. A flag taken without that valid only
-repeats, one cycle later at an odd slot, a flag that the even slot before it raised with its valid. Only a core
-reset loads the stage without a valid. It then takes the product of what the delay line and the table's read
-register hold, which was not worked out, and no run times a reset to a slot.
+The calibrated product of bin 127 cannot reach the limit (at most 922, as above), and bins 0 and 128, the only ones
+that can, ride in slots 0 and 1, which slots with bins follow on the next cycles. After a record the flush blocks
+leave zeros in the stage. So no stimulus at the ports holds a calibrated product at the limit without its valid in a
+gap, and ``held_clip`` cannot be built for that compare. A flag taken without that valid only repeats, one cycle
+later at a slot without a bin, a flag that the slot before it raised with its valid. Only a core reset loads the
+stage without a valid. It then takes the product of what the delay line and the table's read register hold, which
+was not worked out, and no run times a reset to a slot.
 
 The change was applied by hand to a copy of the sources at 5e3b115 (``calibrated_clip`` taken as
 ``!slot_flush[STAGE_CALIBRATED] && (...)``), built as the bench check builds the bench, and run with all twelve
