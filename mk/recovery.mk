@@ -1,0 +1,25 @@
+# Power, area, hold-buffer and clock-gating baseline of the routed slice, included by the top Makefile after
+# mk/checks.mk
+
+# The sign-off folder must hold a passed power group on the layout in CHECK_DEF:
+#   signoff run signoff/fde_slice.toml --only power --out $(BASELINE_SIGNOFF)
+# Its activity, parasitics, power table and Liberty copies are read as they are.
+BASELINE_RELEASE ?= 1.2
+BASELINE_SIGNOFF ?= build/signoff/power$(subst .,,$(BASELINE_RELEASE))
+BASELINE_CHECKS ?= build/checks/$(BASELINE_RELEASE)
+BASELINE_JOBS ?= 3
+BASELINE_SCRIPTS := scripts/recovery_baseline.py scripts/recovery_power.tcl scripts/recovery_hold.tcl $(CHECK_SCRIPTS)
+BASELINE_VIEWS := $(foreach master,$(CHECK_SRAMS),build/views/$(master).lib)
+
+# the kit's cells with the SRAM views that sign-off reads
+baseline_libs = $(filter-out $(foreach master,$(CHECK_SRAMS),%/$(master).lib),$(CHECK_LIBS_$(1))) $(BASELINE_VIEWS)
+
+.PHONY: recovery-baseline
+
+recovery-baseline: $(BASELINE_SCRIPTS) $(BASELINE_VIEWS)
+	mkdir -p $(BASELINE_CHECKS)/raw
+	$(PYTHON) scripts/recovery_baseline.py --signoff $(BASELINE_SIGNOFF) --def $(CHECK_DEF) --lef $(CHECK_LEFS) \
+	  --liberty-ss $(call baseline_libs,SS) --liberty-ff $(call baseline_libs,FF) \
+	  --sdc func=constraints/func.sdc shift=constraints/shift.sdc --limits signoff/fde_slice.limits.toml \
+	  --work $(BASELINE_CHECKS)/raw --openroad $(OPENROAD) --threads 1 --jobs $(BASELINE_JOBS) \
+	  --report $(BASELINE_CHECKS)/baseline.txt
