@@ -294,7 +294,7 @@ def power_section(instances, cells, flops, macro_mw, figures, hold_cells, lane_c
     table.row("total", *(mw(sum(leakage_vt[group][vt] for group in GROUPS)) for vt in VT_CLASSES))
     text += table.text()
     cells_vt = sum(count_vt.values())
-    text += ("\nStandard cells without taps, fill and decap: " +
+    text += ("\nStandard cells other than taps, fill, decap and ties: " +
              ", ".join(f"{vt} {count_vt[vt]} ({100 * count_vt[vt] / cells_vt:.1f}%)" for vt in VT_CLASSES) + "\n\n")
 
     table = Table("Cell area by group (um2)", ["group", "cells", "area", "share"], [38, 10, 12, 7])
