@@ -292,6 +292,16 @@ whose record gave the area another way shows "not kept".
      - n/a
      - n/a
      - `Limit compares, faults and mutant draws after release 1.1 <mutants_1.2.rst>`_
+   * - recovery-baseline
+     - 2aa8618
+     - release 1.2's layout, sign-off power group alone, then ``make recovery-baseline``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,921 (baseline's count)
+     - `Power and area baseline of release 1.2 <recovery_baseline.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
