@@ -272,7 +272,7 @@ It failed as well with release 1.2's DEF against that folder ("the sign-off read
 build/flow/final/fde_slice.def") and with the folder's ``activity/activity.tcl`` taken away ("missing input").
 The same target was run in full on release 1.1's own sign-off folder and DEF. Its flop power matched the power
 check's for all 11,471 flops, the groups added up to the reported 31.203 mW, and it found 3,935 hold buffers, 641 of
-them on scan inputs, where the record "Scan-link hold" counts 3,935 and 640 on that layout.
+them on scan inputs, where the record "Scan-link hold" counts 3,935 and 640 on release 1.0, which the ECO kept.
 
 Only the power group of the sign-off ran on this layout, so its timing, DRC, LVS and IR drop were not judged here.
 The activity comes from a run without cell delays, so glitch power is left out, and the SRAM power is the specified
