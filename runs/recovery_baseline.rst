@@ -36,9 +36,9 @@ Taps, fill, decap, ties          the rest, whose Liberty gives them no power at 
 
 The clock trace finds the same 939 cells as the power check's clock group, less the two branch buffers. The share of
 the flops' CLK pins comes from a session of the script's own that reads the power check's Liberty, the layout, the
-functional constraints, the SS parasitics and the annotated activity. It computes each flop's power, sets the toggle rate of every CLK pin to
-zero with its duty kept, and computes again. Its flop figures must equal the power check's within 0.1%, and the
-groups must add up to the reported total, or the script fails.
+functional constraints, the SS parasitics and the annotated activity. It computes each flop's power, sets the toggle
+rate of every CLK pin to zero with its duty kept, and computes again. Its flop figures must equal the power check's
+within 0.1%, and the groups must add up to the reported total, or the script fails.
 
 Each hold buffer is traced forward through further hold buffers to the pin that it delays, and through a plain cell
 (mostly the inverter ahead of an SRAM data pin) to the endpoints behind it. A buffer that delays several pins counts
@@ -181,16 +181,17 @@ All six SRAM paths are in mode func on core_clk, into the FFT's and IFFT's delay
 and the overlap RAM (``raddr_in[2]`` and ``waddr_in[1]`` in IFFT group 3, ``wdata_in[38]`` in IFFT group 3,
 ``wdata_in[18]`` in FFT group 0, ``we_in`` of separator bank 1 and ``wen_in`` of the overlap RAM).
 
-The causes differ by class. Every SRAM pin carries the views' flat 50 ps hold time, and the SRAM clock pins arrive
-14 to 25 ps after those of the registers that drive them, so each pin needs 72 to 83 ps of data path. The path from
-register to pin gives 52 to 61 ps, and three or four buffers of 13 to 16 ps each make up the rest. These 1,499
-buffers (39%) stand as long as the 50 ps does, and only 33 of them are on pins that would meet hold without them. The capture-bus inputs take 1,066 buffers, four or five on each of the 257
-inputs, because the input delay of 0 ps counts from the reference register's early arrival while the stage-1 flops'
-late arrival lies 28 ps behind it with no common path to take back. The scan inputs and the internal D pins mostly
-hold one buffer each, and their median path meets hold without it (+11.7 and +9.4 ps). Those buffers keep the
-repair's 15 ps margin rather than mend a violation. The chain heads after ``scan_in`` take three to six, for the
-reason that the record "Scan-link hold" gives. The worst D path runs in shift mode from a receive FIFO entry, under the short forwarded
-clock's tree, to a register on the core tree, 79 ps later.
+The causes differ by class. Every SRAM pin carries the views' flat 50 ps hold time, and the SRAM clock pins arrive 14
+to 25 ps after those of the registers that drive them, so each pin needs 72 to 83 ps of data path. The path from
+register to pin gives 52 to 61 ps, and three or four buffers of 13 to 16 ps each make up the rest. These 1,499 buffers
+(39%) stand as long as the 50 ps does, and only 33 of them are on pins that would meet hold without them. The
+capture-bus inputs take 1,066 buffers, four or five on each of the 257 inputs, because the input delay of 0 ps counts
+from the reference register's early arrival while the stage-1 flops' late arrival lies 28 ps behind it with no common
+path to take back. The scan inputs and the internal D pins mostly hold one buffer each, and their median path meets
+hold without it (+11.7 and +9.4 ps). Those buffers keep the repair's 15 ps margin rather than mend a violation. The
+chain heads after ``scan_in`` take three to six, for the reason that the record "Scan-link hold" gives. The worst D
+path runs in shift mode from a receive FIFO entry, under the short forwarded clock's tree, to a register on the core
+tree, 79 ps later.
 
 Clock gating
 ------------
@@ -235,16 +236,16 @@ What the figures mean for the recovery
 --------------------------------------
 
 Of the 30.99 mW, 15.0 mW is the specified SRAM power, which no change to the layout moves, and the SRAMs' views add
-1.32 mW. The standard cells take the other 14.67 mW, and the clock network 9.07 mW (62%) of it. The largest single item is the internal power of the
-flops' clock pins, 5.40 mW, more than the registers' data power and the logic together (5.02 mW). A gated flop costs
-0.42 uW there on average and an ungated one 0.94 uW, and the 1,205 ungated flops take 1.13 mW. The tree itself takes
-3.41 mW.
+1.32 mW. The standard cells take the other 14.67 mW, and the clock network 9.07 mW (62%) of it. The largest single
+item is the internal power of the flops' clock pins, 5.40 mW, more than the registers' data power and the logic
+together (5.02 mW). A gated flop costs 0.42 uW there on average and an ungated one 0.94 uW, and the 1,205 ungated
+flops take 1.13 mW. The tree itself takes 3.41 mW.
 
 The enabled shares are averages over this workload. The first frames reach the pins at 4,078 ns and the last block
 leaves at 8,908 ns, so samples flow in about half of the run, and the capture bus carries 4,174 transfers in some
-10,100 cycles of mem_clk. The FFT and IFFT gates are open in 42 to 46% of all cycles, which is about that share. A recovery
-that judges clock power should therefore also look at the power while blocks stream, which this workload does not
-give on its own.
+10,100 cycles of mem_clk. The FFT and IFFT gates are open in 42 to 46% of all cycles, which is about that share. A
+recovery that judges clock power should therefore also look at the power while blocks stream, which this workload does
+not give on its own.
 
 Leakage is 2.17 mW, of which 1.29 mW is the SRAMs'. Of the 0.88 mW in standard cells, SLVT gives 0.69 mW from
 12.3% of the cells, some 99 nW a cell against 11 nW for LVT and 1.9 nW for RVT. The clock network's 0.24 mW is all
