@@ -15,6 +15,7 @@ include tools/flow.mk
 include tools/equiv_release.mk
 include tools/sim.mk
 include mk/checks.mk
+include mk/recovery.mk
 include mk/releases.mk
 
 # reference model and the bench's vectors
