@@ -283,7 +283,7 @@ whose record gave the area another way shows "not kept".
      - n/a
      - `Release 1.1 <release_1.1.rst>`_, section Mutants, faults and DRC
    * - mutants-1.2
-     - 5e3b115
+     - ad915db
      - limit_bits and held_clip cases, faults, mutant check with the default draw and seeds 1 and 2
      - n/a
      - n/a

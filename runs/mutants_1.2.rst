@@ -6,7 +6,7 @@ inverse FFT's ten streams ahead of its last butterfly, and the output stage. The
 the case ``near_limit`` put values one LSB off the limit in only 8 of the 20 patterns that a compare can be off by,
 that no case reached stuck bits 0 to 5 of those compares, and that a calibration-product flag raised without its
 valid was not caught. This record covers the cases added for that, the faults planted against them and the three
-mutant draws on the sources at 5e3b115.
+mutant draws on the sources at ad915db.
 
 What a compare reads
 ====================
@@ -139,7 +139,7 @@ later at a slot without a bin, a flag that the slot before it raised with its va
 stage without a valid. It then takes the product of what the delay line and the table's read register hold, which
 was not worked out, and no run times a reset to a slot.
 
-The change was applied by hand to a copy of the sources at 5e3b115 (``calibrated_clip`` taken as
+The change was applied by hand to a copy of the sources at ad915db (``calibrated_clip`` taken as
 ``!slot_flush[STAGE_CALIBRATED] && (...)``), built as the bench check builds the bench, and run with all twelve
 plus arguments. Every run printed BENCH PASS. It is therefore not in the fault list, where it would fail the
 faults check, and the fault on the next stage stands for it: ``held_clip`` holds bin 127's weighted product at
@@ -164,7 +164,7 @@ Two faults were added to ``signoff/fde_slice.toml``:
      - the inverse FFT's ``at_limit`` reads bits 1 to 9 only, so +1022 and -1023 count as the limit
      - ``test=fullscale`` (``limit_bits``)
 
-The faults check was run on 5e3b115 with ``--only faults``. The nine faults that patch the sources were each
+The faults check was run on ad915db with ``--only faults``. The nine faults that patch the sources were each
 caught by the run that their entry names, the two new ones among them:
 
 ::
@@ -175,7 +175,7 @@ caught by the run that their entry names, the two new ones among them:
         42462.610 ns: limit_bits_1: STATUS 0x00000280, the model gives spectrum_clip 0 and output_clip 0
 
 The message of the first still named a kept sample at the limit, which the gap check of ``held_clip`` does not
-need, and 7e4612a names the record instead. The six faults on the layout and the hand-off views failed, because
+need, and 8437a23 names the record instead. The six faults on the layout and the hand-off views failed, because
 their commands need ``build/flow/final`` and ``build/handoff``, which this build did not have (``the command
 fails without the fault``, for example ``No rule to make target 'build/flow/final/fde_slice.v'``). They were not
 checked here. The verdict of the run was ERROR, 9 of 15 items passed.
@@ -183,7 +183,7 @@ checked here. The verdict of the run was ERROR, 9 of 15 items passed.
 Mutant draws
 ============
 
-The mutant check was run on 5e3b115 three times, one after another: with the default draw and with ``--seed 1``
+The mutant check was run on ad915db three times, one after another: with the default draw and with ``--seed 1``
 and ``--seed 2``. Every survivor, and mutants 2 and 99 of the default draw, came out at the numbers and places
 that the release 1.1 records give, since the RTL that the release patched in is now the source, so the release's
 figures are the baseline.
@@ -195,7 +195,7 @@ figures are the baseline.
    * - Draw
      - Review of release 1.1 (323732e)
      - Release 1.1 (6cdca9a)
-     - Now (5e3b115)
+     - Now (ad915db)
    * - default
      - 25 of 30 (83.3%), 14 of 20 (70.0%)
      - 26 of 30 (86.7%), 15 of 20 (75.0%)
@@ -354,32 +354,32 @@ What was run
      - Commit
      - Result
    * - ``python3 model/make_cases.py`` for the five new cases, then ``python3 -m pytest tests/model``
-     - 328b3da, again at 7e4612a
+     - 6073334, again at 8437a23
      - 140 passed
    * - ``python3 model/limit_levels.py``
-     - 328b3da
+     - 6073334
      - the table of the file again, 240 of 240 pairs
    * - ``signoff run ... --only lock,design,bench`` (``make bench``)
-     - 5e3b115
+     - ad915db
      - PASS, 12 runs, 311 us of simulated time over the twelve against 264 us at 2aa8618 (``test=fullscale``
        63 us against 28 us, ``test=clip`` 84 us against 72 us)
    * - ``signoff run ... --only faults``
-     - 5e3b115
+     - ad915db
      - the nine source faults caught, the six layout faults not run for missing files (ERROR)
    * - ``signoff run ... --only mutants``, default, ``--seed 1``, ``--seed 2``
-     - 5e3b115
+     - ad915db
      - as in the table above
    * - the calibrated-product change by hand, all twelve runs
-     - 5e3b115
+     - ad915db
      - not caught, every run passes
    * - ``signoff run ... --only lock,design,bench`` (``make bench``)
-     - 7e4612a
+     - 8437a23
      - PASS, 12 runs, ``held_clip`` checked in 12 idle gaps
    * - ``signoff run ... --only coverage``
-     - 7e4612a
+     - 8437a23
      - PASS, 99.5% of lines (1,200 of 1,206) and 99.0% of branches (519 of 524), as at the release
 
-Commits: 328b3da (model, cases and their tests), 849edd7 (bench), 5e3b115 (faults), 7e4612a (failure message),
+Commits: 6073334 (model, cases and their tests), 7e5ba88 (bench), ad915db (faults), 8437a23 (failure message),
 dd7701f (README and design review) and the commit of this record. The six layout faults and the whole sign-off
 were not run here, and the mutant check's time on a shared machine (804 to 1,239 s) says nothing about the cost
 of the new cases in CI.

@@ -1,16 +1,16 @@
 Power and area baseline of release 1.2
 ======================================
 
-Release 1.2 is commit 2aa8618, which builds release 1.1's function from its sources with release 1.0's flow. Its
-final DEF (sha256 50e81e0b3a92...) was built by ``make final``, and the sign-off command ran its power group on it
-alone::
+The layout of release 1.2 was built by ``make final`` at commit 2aa8618, whose sources carry release 1.1's function,
+with release 1.0's flow. Its final DEF (sha256 50e81e0b3a92...) is the release's, and the sign-off command ran its
+power group on it alone::
 
   signoff run signoff/fde_slice.toml --only power --out build/signoff/power12 -j 4
   PASS  power        6 of 6 items passed, 2654 s
   figures: power_mw=30.987
 
 The workload (``test=workload``) annotated 100% of the 218,687 pins, and the power is that of mode func at SS.
-``make recovery-baseline`` at commit 4a99f87 then read that folder and the DEF and wrote
+``make recovery-baseline`` at commit 730bae6 then read that folder and the DEF and wrote
 ``build/checks/1.2/baseline.txt``, from which every figure below is taken. Nothing in the design or its flow was
 changed for this record. It is the baseline of the power and area recovery that follows.
 
