@@ -3,16 +3,23 @@
 
 import argparse
 import glob
+import json
 import math
 import sys
 
 import klayout.db as db
 
+# M2 to M9 and V1 to V8. The cut adds the nearest tap cell whole, wherever it lies, and that has only device
+# layers and M1, so those are left out.
+ROUTING_LAYERS = (20, 21) + tuple(range(25, 95, 5))
 
-def window_index(path, size):
-    # A window's GDS keeps the whole die as its outline (235/0), and the die is cut into windows of about
-    # size um, as many across each side as that size needs. The window's place comes from the shapes on the
-    # active layer (25/0), or the well layer (1/0) where a window holds no device.
+
+def window_places(path, size, margin):
+    """The (column, row) squares whose window could have been cut into this file, and the grid's size."""
+    # A window's GDS keeps the whole die as its outline (235/0). The die is cut into as many windows across each
+    # side as size um needs, and the file holds every shape that touches its window grown by margin um, whole.
+    # So the window's square is one that touches every routed shape, grown by the margin. A window under an SRAM
+    # holds no via 2 and only the tap's well, which lies outside the macro, so neither of those can place it.
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -22,25 +29,40 @@ def window_index(path, size):
     die = top.dbbox_per_layer(outline)
     columns = math.ceil(die.width() / size - 1e-9)
     rows = math.ceil(die.height() / size - 1e-9)
-    for layer, datatype in ((25, 0), (1, 0)):
-        index = layout.find_layer(layer, datatype)
+    width, height = die.width() / columns, die.height() / rows
+
+    left = bottom = -math.inf
+    right = top_edge = math.inf
+    for layer in ROUTING_LAYERS:
+        index = layout.find_layer(layer, 0)
         if index is None:
             continue
-        box = top.dbbox_per_layer(index)
-        if not box.empty():
-            column = int((box.center().x - die.left) // (die.width() / columns))
-            row = int((box.center().y - die.bottom) // (die.height() / rows))
-            return column, row, columns, rows
-    return None
+        for shape in top.shapes(index).each():
+            box = shape.dbbox()
+            left, bottom = max(left, box.left), max(bottom, box.bottom)
+            right, top_edge = min(right, box.right), min(top_edge, box.top)
+    if left == -math.inf:
+        return None
+
+    tolerance = 2 * layout.dbu
+    across = [column for column in range(columns)
+              if die.left + column * width - margin <= right + tolerance
+              and die.left + (column + 1) * width + margin >= left - tolerance]
+    up = [row for row in range(rows)
+          if die.bottom + row * height - margin <= top_edge + tolerance
+          and die.bottom + (row + 1) * height + margin >= bottom - tolerance]
+    return [(column, row) for column in across for row in up], (columns, rows)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     parser.add_argument("--size", type=float, default=10.0, help="nominal window size in um")
+    parser.add_argument("--margin", type=float, default=0.6, help="um by which the cut grows each window")
+    parser.add_argument("--json", help="write each folder's places here")
     args = parser.parse_args()
 
-    union = set()
+    union, unsure, places_of = set(), set(), {}
     grid = None
     for folder in args.folders:
         paths = sorted(glob.glob(f"{folder}/window*.gds"))
@@ -48,18 +70,29 @@ def main():
             sys.exit(f"{folder}: no window layouts")
         places = set()
         for path in paths:
-            place = window_index(path, args.size)
-            if place is None:
-                sys.exit(f"{path}: no die outline or no shapes to place the window by")
-            places.add(place[:2])
-            grid = place[2:]
+            found = window_places(path, args.size, args.margin)
+            if found is None:
+                sys.exit(f"{path}: no die outline or no routed shapes to place the window by")
+            candidates, grid = found
+            if len(candidates) == 1:
+                places.add(candidates[0])
+            else:
+                unsure.add(tuple(candidates))
+                print(f"{path}: could be any of " + ", ".join(f"{c},{r}" for c, r in candidates))
         union |= places
-        print(f"{folder}: {len(paths)} windows, {len(places)} distinct places")
+        places_of[folder] = sorted(places)
+        print(f"{folder}: {len(paths)} windows, {len(places)} placed")
+
+    if args.json:
+        with open(args.json, "w") as file:
+            json.dump(places_of, file)
 
     columns, rows = grid
     missing = sorted((column, row) for column in range(columns) for row in range(rows) if (column, row) not in union)
     print(f"distinct places over all runs: {len(union)} of {columns * rows} ({columns} x {rows})")
     print("not reached (column, row from the south-west): " + (", ".join(f"{c},{r}" for c, r in missing) or "none"))
+    if unsure:
+        print(f"{len(unsure)} windows not placed, for want of shapes inside them")
 
 
 if __name__ == "__main__":
