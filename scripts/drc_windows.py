@@ -60,6 +60,8 @@ def main():
     parser.add_argument("--size", type=float, default=10.0, help="nominal window size in um")
     parser.add_argument("--margin", type=float, default=0.6, help="um by which the cut grows each window")
     parser.add_argument("--json", help="write each folder's places here")
+    parser.add_argument("--order", action="store_true",
+                        help="after the first folder, list the others in the order that adds the most new places")
     args = parser.parse_args()
 
     union, unsure, places_of = set(), set(), {}
@@ -86,6 +88,17 @@ def main():
     if args.json:
         with open(args.json, "w") as file:
             json.dump(places_of, file)
+
+    if args.order:
+        checked = set(places_of[args.folders[0]])
+        left = {folder: set(places_of[folder]) for folder in args.folders[1:]}
+        while left:
+            best = max(left, key=lambda folder: (len(left[folder] - checked), -args.folders.index(folder)))
+            new = left.pop(best) - checked
+            if not new:
+                break
+            checked |= new
+            print(f"next {best}: {len(new)} new, {len(checked)} in all")
 
     columns, rows = grid
     missing = sorted((column, row) for column in range(columns) for row in range(rows) if (column, row) not in union)
