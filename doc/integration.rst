@@ -281,9 +281,10 @@ south in pairs, over M8 straps that run east to west at the same pitch.
 
 The specification holds static IR drop within 3% per rail at SS, 18.9 mV at 0.63 V. In a hierarchy the levels share
 that limit, because their drops add. The block's own drop, from its M9 pins to its cells and SRAMs, was 1.51% (9.5 mV) on VDD
-and 1.74% (11.0 mV) on VSS in the release 1.0 sign-off (run record "Release 1.0", commit ec576a1). That leaves the
-chip 1.26% (7.9 mV) per rail from its supply to the block's pins, at the same activity and corner. The block drew
-31.1 mW at SS on the workload in that run, about 49 mA at 0.63 V, of which the ten SRAMs were 16.3 mW. The
+and 1.74% (11.0 mV) on VSS in the release 1.2 sign-off (run record "Release 1.2", commit 84a0d3a), as in releases 1.0
+and 1.1. That leaves the chip 1.26% (7.9 mV) per rail from its supply to the block's pins, at the same activity and
+corner. The block drew 31.0 mW at SS on the workload in that run, about 49 mA at 0.63 V, of which the ten SRAMs were
+16.3 mW. The
 SRAM figures rest on their Liberty views and the specified 1.5 mW each, so the block's power and drop are estimates.
 
 Hand-off views

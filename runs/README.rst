@@ -302,6 +302,36 @@ whose record gave the area another way shows "not kept".
      - n/a
      - 8,921 (baseline's count)
      - `Power and area baseline of release 1.2 <recovery_baseline.rst>`_
+   * - candidate-1.2
+     - 2aa8618
+     - release 1.2's layout, whole sign-off without the release bars
+     - +46.6
+     - 0
+     - +13.9
+     - 33 edges
+     - 0
+     - 8,921
+     - `Release 1.2 <release_1.2.rst>`_
+   * - record-1.2
+     - 82e07ed
+     - sign-off groups that give the recorded figures, with ``--record``
+     - +46.6
+     - 0
+     - +13.9
+     - n/a
+     - n/a
+     - 8,921
+     - figures in ``signoff.csv``
+   * - release-1.2
+     - 84a0d3a
+     - fresh clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - +46.6
+     - 0
+     - +13.9
+     - 33 edges
+     - 0
+     - 8,921
+     - `Release 1.2 <release_1.2.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
