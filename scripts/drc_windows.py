@@ -56,15 +56,17 @@ def window_places(path, size, margin):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
+    parser.add_argument("folders", nargs="*", help="drc folders of sign-off runs")
     parser.add_argument("--size", type=float, default=10.0, help="nominal window size in um")
     parser.add_argument("--margin", type=float, default=0.6, help="um by which the cut grows each window")
-    parser.add_argument("--json", help="write each folder's places here")
+    parser.add_argument("--json", help="write the grid and each folder's places here")
+    parser.add_argument("--places", nargs="+", default=[], help="places written by --json, read after the folders")
     parser.add_argument("--order", action="store_true",
-                        help="after the first folder, list the others in the order that adds the most new places")
+                        help="list the runs after the checked ones in the order that adds the most new places")
+    parser.add_argument("--checked", type=int, default=1, help="how many runs, first to last, --order takes as done")
     args = parser.parse_args()
 
-    union, unsure, places_of = set(), set(), {}
+    unsure, places_of = set(), {}
     grid = None
     for folder in args.folders:
         paths = sorted(glob.glob(f"{folder}/window*.gds"))
@@ -81,24 +83,37 @@ def main():
             else:
                 unsure.add(tuple(candidates))
                 print(f"{path}: could be any of " + ", ".join(f"{c},{r}" for c, r in candidates))
-        union |= places
         places_of[folder] = sorted(places)
         print(f"{folder}: {len(paths)} windows, {len(places)} placed")
 
+    for name in args.places:
+        with open(name) as file:
+            saved = json.load(file)
+        if grid is not None and tuple(saved["grid"]) != grid:
+            sys.exit(f"{name}: grid {saved['grid']} differs from {grid}")
+        grid = tuple(saved["grid"])
+        for folder, places in saved["places"].items():
+            places_of[folder] = sorted(tuple(place) for place in places)
+    if grid is None:
+        sys.exit("no runs given")
+
     if args.json:
         with open(args.json, "w") as file:
-            json.dump(places_of, file)
+            json.dump({"grid": grid, "places": places_of}, file)
 
+    runs = list(places_of)
+    union = set().union(*(set(places) for places in places_of.values()))
     if args.order:
-        checked = set(places_of[args.folders[0]])
-        left = {folder: set(places_of[folder]) for folder in args.folders[1:]}
+        checked = set().union(*(set(places_of[run]) for run in runs[:args.checked]))
+        left = {run: set(places_of[run]) for run in runs[args.checked:]}
+        print(f"checked: {len(checked)} places in {args.checked} runs")
         while left:
-            best = max(left, key=lambda folder: (len(left[folder] - checked), -args.folders.index(folder)))
+            best = max(left, key=lambda run: (len(left[run] - checked), -runs.index(run)))
             new = left.pop(best) - checked
             if not new:
                 break
             checked |= new
-            print(f"next {best}: {len(new)} new, {len(checked)} in all")
+            print(f"next {best}: {len(new)} new, {len(checked)} in all: " + ", ".join(f"{c},{r}" for c, r in sorted(new)))
 
     columns, rows = grid
     missing = sorted((column, row) for column in range(columns) for row in range(rows) if (column, row) not in union)
