@@ -5,6 +5,7 @@ import argparse
 import glob
 import json
 import math
+import re
 import sys
 
 import klayout.db as db
@@ -54,6 +55,38 @@ def window_places(path, size, margin):
     return [(column, row) for column in across for row in up], (columns, rows)
 
 
+def macro_cover(def_path, lef_paths, grid):
+    """The share of each window that lies under a macro, from the placed macros of a DEF and their LEF sizes."""
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as file:
+            for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*$.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
+                                                  file.read(), re.S | re.M):
+                sizes[name] = (float(width), float(height))
+    boxes, die = [], None
+    with open(def_path) as file:
+        for line in file:
+            found = re.match(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", line)
+            if found:
+                die = (int(found.group(1)) / 1000, int(found.group(2)) / 1000)
+            found = re.match(r"\s*- \S+ (\S+) \+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\S+)", line)
+            if found and found.group(1) in sizes:
+                width, height = sizes[found.group(1)]
+                if found.group(4) in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                left, bottom = int(found.group(2)) / 1000, int(found.group(3)) / 1000
+                boxes.append((left, bottom, left + width, bottom + height))
+    columns, rows = grid
+    width, height = die[0] / columns, die[1] / rows
+    cover = {}
+    for column in range(columns):
+        for row in range(rows):
+            x0, y0, x1, y1 = column * width, row * height, (column + 1) * width, (row + 1) * height
+            area = sum(max(0, min(x1, b[2]) - max(x0, b[0])) * max(0, min(y1, b[3]) - max(y0, b[1])) for b in boxes)
+            cover[(column, row)] = area / (width * height)
+    return cover
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", nargs="*", help="drc folders of sign-off runs")
@@ -64,6 +97,8 @@ def main():
     parser.add_argument("--order", action="store_true",
                         help="list the runs after the checked ones in the order that adds the most new places")
     parser.add_argument("--checked", type=int, default=1, help="how many runs, first to last, --order takes as done")
+    parser.add_argument("--cover", nargs="+", metavar="FILE",
+                        help="a final DEF and the macros' LEFs: how often windows are picked by their share under macros")
     args = parser.parse_args()
 
     unsure, places_of = set(), {}
@@ -99,7 +134,7 @@ def main():
 
     if args.json:
         with open(args.json, "w") as file:
-            json.dump({"grid": grid, "places": places_of}, file)
+            json.dump({"generated_by": "scripts/drc_windows.py --json", "grid": grid, "places": places_of}, file)
 
     runs = list(places_of)
     union = set().union(*(set(places) for places in places_of.values()))
@@ -114,6 +149,21 @@ def main():
                 break
             checked |= new
             print(f"next {best}: {len(new)} new, {len(checked)} in all: " + ", ".join(f"{c},{r}" for c, r in sorted(new)))
+
+    if args.cover:
+        cover = macro_cover(args.cover[0], args.cover[1:], grid)
+        picks = {place: sum(place in places for places in places_of.values()) for place in cover}
+        bands = (("none", lambda share: share == 0), ("under 40%", lambda share: 0 < share < 0.4),
+                 ("40 to 70%", lambda share: 0.4 <= share < 0.7), ("70% or more", lambda share: share >= 0.7))
+        for label, inside in bands:
+            group = [place for place in cover if inside(cover[place])]
+            if group:
+                rate = sum(picks[place] for place in group) / len(group) / len(places_of)
+                print(f"under macros {label}: {len(group)} windows, picked in {100 * rate:.1f}% of the runs")
+        for place in sorted(cover, key=lambda place: (-cover[place], place)):
+            if cover[place] >= 0.4:
+                print(f"window {place[0]},{place[1]}: {100 * cover[place]:.0f}% under macros, "
+                      f"picked in {picks[place]} of {len(places_of)} runs")
 
     columns, rows = grid
     missing = sorted((column, row) for column in range(columns) for row in range(rows) if (column, row) not in union)
