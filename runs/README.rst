@@ -332,6 +332,16 @@ whose record gave the area another way shows "not kept".
      - 0
      - 8,921
      - `Release 1.2 <release_1.2.rst>`_
+   * - drc-1.2
+     - 84a0d3a
+     - DRC, 29 seeds on release 1.2's layout besides the default draw, after probes of seeds 1 to 500
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `DRC windows of release 1.2 <drc_windows_1.2.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
