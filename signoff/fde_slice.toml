@@ -41,6 +41,11 @@ name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
 lib = "build/views/fakeram7_64x28.lib"
 
+# Power on the window in which blocks stream: the workload prints when its first and last blocks leave.
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
