@@ -34,8 +34,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # floorplan
+# The die and core are release 1.2's, fixed from release 1.3 on. Its netlist took 51.7% of the core, and a netlist
+# that would take more than FLOORPLAN_UTILIZATION stops the floorplan step.
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_ASPECT = 2
+export FLOORPLAN_DIE = 212.76 106.38
+export FLOORPLAN_CORE = 2.16 2.16 210.6 104.22
 export PRE_FLOORPLAN_TCL = $(FLOW_BUILD)/floorplan/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_BUILD)/floorplan/pins.tcl

@@ -2,7 +2,6 @@
 """Outline and pin placement of fde_slice, written as Tcl for the floorplan step."""
 
 import argparse
-import math
 import re
 import sys
 from pathlib import Path
@@ -54,10 +53,6 @@ def scan_twin(master):
     return f"SDF{found.group(1)}x{found.group(2)}{found.group(3)}" if found else master
 
 
-def snap_up(value, step):
-    return math.ceil(value / step - 1e-9) * step
-
-
 def on_track(value, layer, low, high):
     offset, pitch = TRACKS[layer]
     track = round((value - offset) / pitch) * pitch + offset
@@ -78,9 +73,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="fde_slice")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--utilization", type=float, required=True, help="percent of the core")
-    parser.add_argument("--aspect", type=float, required=True, help="die width over height")
-    parser.add_argument("--margin", type=float, default=2.16, help="core to die, um")
+    parser.add_argument("--utilization", type=float, required=True, help="the most that the netlist may take of the core, percent")
+    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="fixed die, um")
+    parser.add_argument("--core", type=float, nargs=4, required=True, metavar=("X0", "Y0", "X1", "Y1"), help="fixed core, um")
     parser.add_argument("--outline", required=True, help="Tcl file for the floorplan step")
     parser.add_argument("--pins", required=True, help="Tcl file of pin placement")
     args = parser.parse_args()
@@ -100,25 +95,22 @@ def main():
         else:
             cell_area += count * width * height
 
-    # outline: 2:1 die, core inset by the margin, sized for the utilization
-    core_area = (cell_area + macro_area) / (args.utilization / 100)
-    margin = args.margin
-    aspect = args.aspect
-    height = (
-        2 * margin * (aspect + 1)
-        + math.sqrt(4 * margin**2 * (aspect + 1) ** 2 - 4 * aspect * (4 * margin**2 - core_area))
-    ) / (2 * aspect)
-    height = snap_up(height, 2 * ROW_HEIGHT)
-    width = round(args.aspect * height, 3)
-    core = (margin, margin, width - margin, height - margin)
-    core = (
-        core[0],
-        core[1],
-        core[0] + math.floor((core[2] - core[0]) / SITE_WIDTH) * SITE_WIDTH,
-        core[1] + math.floor((core[3] - core[1]) / ROW_HEIGHT) * ROW_HEIGHT,
-    )
-    core = tuple(round(value, 3) for value in core)
+    # outline: the die and core are fixed inputs, those of release 1.2, which were sized from 52% of that
+    # netlist. A netlist that needs more of the core than the utilization stops the flow here, so that a changed
+    # netlist can neither move the outline nor overfill it.
+    width, height = (round(value, 3) for value in args.die)
+    core = tuple(round(value, 3) for value in args.core)
+    if not (0 < core[0] < core[2] < width and 0 < core[1] < core[3] < height):
+        sys.exit(f"floorplan: core {core} does not lie inside the die {width} x {height} um")
+    for value, step, name in ((core[2] - core[0], SITE_WIDTH, "width"), (core[3] - core[1], ROW_HEIGHT, "height")):
+        if abs(value / step - round(value / step)) > 1e-6:
+            sys.exit(f"floorplan: the core's {name} of {value:.3f} um is no whole number of {step} um")
     used = 100 * (cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1]))
+    if used > args.utilization:
+        sys.exit(
+            f"floorplan: FAIL, the netlist does not fit the fixed core: {cell_area:.1f} um2 of cells and "
+            f"{macro_area:.1f} um2 of macros take {used:.1f}% of it, above {args.utilization:g}%"
+        )
 
     def bits(*names):
         found = []
