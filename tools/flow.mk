@@ -70,7 +70,8 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) --lef $(FLOORPLAN_LEFS) \
 	  --utilization $$(sed -n 's/^export FLOORPLAN_UTILIZATION = //p' flow/config.mk) \
-	  --aspect $$(sed -n 's/^export FLOORPLAN_ASPECT = //p' flow/config.mk) \
+	  --die $$(sed -n 's/^export FLOORPLAN_DIE = //p' flow/config.mk) \
+	  --core $$(sed -n 's/^export FLOORPLAN_CORE = //p' flow/config.mk) \
 	  --outline $(FLOW_BUILD)/floorplan/outline.tcl --pins $(FLOW_BUILD)/floorplan/pins.tcl
 	/usr/bin/time -f "floorplan: %e s, %M kB" $(ORFS) do-1_synth do-floorplan
 
