@@ -46,6 +46,7 @@ foreach item $::sram_clock_pins {
   dict set roots [$iterm getInst] $root
 }
 set leaves {}
+set sram_buffers {}
 dict for {sram pins} $srams {
   set root [dict get $roots $sram]
   if {![dict exists $leaves $root]} {
@@ -72,6 +73,7 @@ dict for {sram pins} $srams {
   set location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]]
   set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins [lmap iterm $pins { sta::db_to_sta_pin $iterm }] \
     -location $location -buffer_name sram_clock -net_name sram_clock]
+  dict set sram_buffers $sram [sta::sta_to_db_inst $buffer]
   utl::info FLW 950 "clock_tree: [$sram getName] on [$parent getName] through [get_full_name $buffer],\
     [format %.1f [expr {double($best_distance) / $dbu}]] um from its leaf"
 }
@@ -122,6 +124,100 @@ utl::info FLW 952 [format "clock_tree: mem_clk padded by %d buffers to a mean of
 source $::env(FLOW_DIR)/modes.tcl
 estimate_parasitics -placement
 
+# SRAM clocks ahead of their drivers
+# Every SRAM input has 50 ps of hold at every corner, and on the leaf's parent its clock came 14 to 25 ps after
+# the registers that drive it, which cost three or four hold buffers an input. Each SRAM's clock buffer moves
+# up the tree, one buffer at a time, until its inputs keep SRAM_HOLD_TARGET without hold buffers, as long as
+# they and the read data keep the setup margin.
+proc sram_slack {sram direction property} {
+  set worst ""
+  foreach iterm [$sram getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [string match *clk [[$iterm getMTerm] getName]]} continue
+    if {($direction eq "input" && ![$iterm isInputSignal]) || ($direction eq "output" && ![$iterm isOutputSignal])} continue
+    set slack [get_property [sta::db_to_sta_pin $iterm] $property]
+    if {![string is double -strict $slack]} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set sram_target $::env(SRAM_HOLD_TARGET)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+dict for {sram buffer} $sram_buffers {
+  set input [$buffer findITerm A]
+  set tap [$input getNet]
+  set feeder ""
+  set levels 0
+  while {[sram_slack $sram input slack_min] < $sram_target} {
+    set driver [[$tap getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set upper [[$driver findITerm A] getNet]
+    if {$upper eq "NULL" || ![string match BUF* [[[[$upper getFirstOutput] getInst] getMaster] getName]]} break
+
+    # A feeder beside the tree buffer drives the way to the SRAM's own buffer, so that the upper net carries
+    # no long stub, which slowed the registers under it by some 60 ps at SS.
+    if {$feeder ne ""} {
+      set feed_net [$input getNet]
+      $input disconnect
+      odb::dbInst_destroy $feeder
+      odb::dbNet_destroy $feed_net
+    } else {
+      $input disconnect
+    }
+    set tap $upper
+    $input connect $tap
+    lassign [[[$tap getFirstOutput] getInst] getLocation] x y
+    set feeder [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [sta::db_to_sta_pin $input] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_feed -net_name sram_feed]]
+    estimate_parasitics -placement
+    incr levels
+    if {[sram_slack $sram input slack_max] < $setup_margin || [sram_slack $sram output slack_max] < $setup_margin} {
+      utl::error FLW 957 "clock_tree: [$sram getName] misses the setup margin with its clock $levels buffers up the tree"
+    }
+  }
+  utl::info FLW 955 [format "clock_tree: %s clocked %d buffers above its leaf's parent, hold %+.1f, setup %+.1f ps at its inputs" \
+    [$sram getName] $levels [sram_slack $sram input slack_min] [sram_slack $sram input slack_max]]
+}
+
+# scan clock into the receive trees
+# In shift mode scan_clk enters every root mux, and the short receive trees clocked their registers some 80 ps
+# before the core tree, so that their paths into it took hold buffers. Delay buffers on the receive muxes' scan
+# inputs, which the functional clocks do not pass, bring their mean to within 8 ps under the core tree's at SS.
+proc port_net {port} {
+  set block [ord::get_db_block]
+  set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  [$buffer findITerm Y] getNet
+}
+proc shift_mean {iterms} {
+  mean [lmap iterm $iterms { clock_latency $iterm scan_clk shift_slow }]
+}
+set core_shift [shift_mean [dict keys [clock_sinks core_clk [lindex $scenes 0]]]]
+set scan_net [port_net scan_clk]
+foreach clock {rxa_clk rxb_clk} {
+  set registers [dict keys [clock_sinks $clock [lindex $scenes 0]]]
+  set mux [lindex [lmap iterm [[port_net $clock] getITerms] { if {![$iterm isInputSignal]} continue; $iterm getInst }] 0]
+  set scan_pins [lmap iterm [$mux getITerms] { if {[$iterm getNet] ne $scan_net} continue; set iterm }]
+  lassign [centre $mux] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set delays {}
+  unset_dont_touch [sta::db_to_sta_net $scan_net]
+  while {[set rx_shift [shift_mean $registers]] < $core_shift - 8 && [llength $delays] < 12} {
+    set cell [expr {$rx_shift < $core_shift - 30 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_SL"}]
+    lappend delays [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $scan_pins { sta::db_to_sta_pin $iterm }] \
+      -location $location -buffer_name ${clock}_scan_delay -net_name ${clock}_scan_delay]
+    estimate_parasitics -placement
+  }
+  set_dont_touch [sta::db_to_sta_net $scan_net]
+  foreach buffer $delays {
+    set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
+  }
+  utl::info FLW 956 [format "clock_tree: %s scan leg delayed by %d buffers, shift mean %.1f ps against the core tree's %.1f ps at SS" \
+    $clock [llength $delays] $rx_shift $core_shift]
+}
+
 source $::env(FLOW_DIR)/lane_balance.tcl
 
 # registers on port paths against their clock's mean
@@ -158,8 +254,9 @@ foreach clock {core_clk mem_clk rxa_clk rxb_clk} {
 source $::env(FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
 
-# timing repair on the tree's own latencies, in both modes
-repair_timing_helper
+# setup repair on the tree's own latencies, in both modes
+# Hold is repaired once, on the routed design's extracted parasitics (eco.tcl).
+repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 report_tns

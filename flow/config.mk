@@ -68,7 +68,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(SDC_FILE)
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired once, on the routed design (ECO_HOLD_MARGIN); the margin below keeps the repairs after the
+# tree and at global routing to setup, since none of their hold misses comes near it.
+export HOLD_SLACK_MARGIN = -1000
+# hold slack that each SRAM's inputs keep at FF, before any hold buffer, when its clock is taken up the tree
+export SRAM_HOLD_TARGET = 15
 export SETUP_SLACK_MARGIN = 20
 
 # routing

@@ -56,10 +56,34 @@ foreach inst [$block getInsts] {
 
 # One BUFx2 adds about 8 ps at FF, the least of any corner.
 set step 8.0
+
+# Delay cells for the capture-bus inputs
+# Their stage-1 flops need up to some 45 ps at FF, which took four or five BUFx2 a pin. The kit's hold-buffer
+# cells give it in one or two. The platform bars every xp cell, so the bar is lifted for these three here
+# only. Their delays are the least that a trial on the placed design gave at FF.
+set delay_cells {HB2xp67_ASAP7_75t_R 18.0 HB3xp67_ASAP7_75t_R 27.0 HB4xp67_ASAP7_75t_R 37.0}
+unset_dont_use [lmap {cell delay} $delay_cells { get_lib_cells */$cell }]
+set delay_plans {}
+foreach {first first_delay} $delay_cells {
+  lappend delay_plans [list $first_delay $first]
+  foreach {second second_delay} $delay_cells {
+    lappend delay_plans [list [expr {$first_delay + $second_delay}] $first $second]
+  }
+}
+set delay_plans [lsort -real -index 0 $delay_plans]
+set capture_pattern $::env(CAPTURE_STAGE1_CELLS)
 set added {}
 set dbu [$block getDbUnitsPerMicron]
 dict for {name slack} $misses {
   set pin [sta::find_pin $name]
+
+  # An output port's net is kept, so its buffers go ahead of the port buffer.
+  if {$pin eq "NULL"} {
+    error "eco: hold endpoint $name is no pin"
+  }
+  if {[$pin is_top_level_port]} {
+    set pin [sta::db_to_sta_pin [[[[[$block findBTerm $name] getNet] getFirstOutput] getInst] findITerm A]]
+  }
 
   # The capture-bus regions at the west and east edges are full, and a buffer outside their group may
   # not stay inside them, so the buffers of a register there start 1 um beyond the region's inner side.
@@ -71,10 +95,25 @@ dict for {name slack} $misses {
     set y [lindex [$load getLocation] 1]
     set location [list -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
   }
-  for {set count [expr {int(ceil(($margin - $slack) / $step))}]} {$count > 0} {incr count -1} {
-    lappend added [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin {*}$location -buffer_name hold_eco \
+  set cells {}
+  if {[string match $capture_pattern [$load getName]] && [string match */D [get_full_name $pin]]} {
+    foreach plan $delay_plans {
+      if {[lindex $plan 0] >= $margin - $slack} {
+        set cells [lrange $plan 1 end]
+        break
+      }
+    }
+  }
+  if {![llength $cells]} {
+    set cells [lrepeat [expr {int(ceil(($margin - $slack) / $step))}] BUFx2_ASAP7_75t_R]
+  }
+  set kept [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  foreach cell $cells {
+    lappend added [insert_buffer -buffer_cell $cell -load_pins $pin {*}$location -buffer_name hold_eco \
       -net_name hold_eco]
   }
+  $load setDoNotTouch $kept
   utl::info FLW 971 [format "eco: %s at %+.1f ps" $name $slack]
 }
 detailed_placement
