@@ -23,3 +23,17 @@ recovery-baseline: $(BASELINE_SCRIPTS) $(BASELINE_VIEWS)
 	  --sdc func=constraints/func.sdc shift=constraints/shift.sdc --limits signoff/fde_slice.limits.toml \
 	  --work $(BASELINE_CHECKS)/raw --openroad $(OPENROAD) --threads 1 --jobs $(BASELINE_JOBS) \
 	  --report $(BASELINE_CHECKS)/baseline.txt
+
+# Hold slack of the flow's routed timing against sign-off's, pin by pin, on the same layout. The sign-off
+# folder must hold a slack run on the layout that the flow timed:
+#   signoff run signoff/fde_slice.toml --only slack --out $(CORRELATION_SIGNOFF)
+CORRELATION_FLOW ?= build/flow/eco
+CORRELATION_SIGNOFF ?= build/signoff/slack$(subst .,,$(BASELINE_RELEASE))
+CORRELATION_UNDER ?= 30
+
+.PHONY: hold-correlation
+
+hold-correlation: scripts/hold_correlation.py
+	mkdir -p $(BASELINE_CHECKS)
+	$(PYTHON) scripts/hold_correlation.py --flow $(CORRELATION_FLOW) --signoff $(CORRELATION_SIGNOFF) \
+	  --under $(CORRELATION_UNDER) --pairs $(BASELINE_CHECKS)/hold_pairs.tsv --report $(BASELINE_CHECKS)/hold_correlation.txt
