@@ -30,10 +30,13 @@ recovery-baseline: $(BASELINE_SCRIPTS) $(BASELINE_VIEWS)
 CORRELATION_FLOW ?= build/flow/eco
 CORRELATION_SIGNOFF ?= build/signoff/slack$(subst .,,$(BASELINE_RELEASE))
 CORRELATION_UNDER ?= 30
+CORRELATION_SPREAD ?= 2
 
 .PHONY: hold-correlation
 
 hold-correlation: scripts/hold_correlation.py
 	mkdir -p $(BASELINE_CHECKS)
 	$(PYTHON) scripts/hold_correlation.py --flow $(CORRELATION_FLOW) --signoff $(CORRELATION_SIGNOFF) \
-	  --under $(CORRELATION_UNDER) --pairs $(BASELINE_CHECKS)/hold_pairs.tsv --report $(BASELINE_CHECKS)/hold_correlation.txt
+	  --under $(CORRELATION_UNDER) --spread-allowance $(CORRELATION_SPREAD) \
+	  --margin $$(sed -n 's/^export ECO_HOLD_MARGIN = //p' flow/config.mk) \
+	  --pairs $(BASELINE_CHECKS)/hold_pairs.tsv --report $(BASELINE_CHECKS)/hold_correlation.txt

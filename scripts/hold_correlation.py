@@ -173,6 +173,9 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["FF", "SS"], choices=sorted(CORNERS))
     parser.add_argument("--under", type=float, default=30.0, help="flow slack below which a repair may touch a pin, ps")
     parser.add_argument("--allowance", type=float, default=0.0, help="added to the measured difference, ps")
+    parser.add_argument("--spread-allowance", type=float, default=0.0,
+                        help="further allowance in standard deviations of the differences under --under")
+    parser.add_argument("--margin", type=float, help="the flow's hold margin, ps; fails if the derived one is larger")
     parser.add_argument("--max-unpaired", type=int, default=0, help="endpoints allowed on one side only, per mode and corner")
     parser.add_argument("--pairs", type=Path, help="write every pair as TSV")
     parser.add_argument("--report", type=Path, help="write the report here as well")
@@ -294,6 +297,7 @@ def main():
     # must cover the largest difference among the endpoints that a repair would touch.
     say(f"Largest flow minus sign-off among endpoints under {under:g} ps")
     largest = None
+    deviation = 0.0
     for (mode, corner), rows in differences.items():
         small = [row for row in rows if row[3] < under]
         if not small:
@@ -304,12 +308,22 @@ def main():
             f" sign-off {row[4]:.2f})")
         if largest is None or row[5] > largest[5]:
             largest = row
+        if len(small) > 1:
+            deviation = max(deviation, statistics.stdev(row[5] for row in small))
     failures = []
     if largest is None:
         failures.append(f"no endpoint under {under:g} ps, so no margin follows")
     else:
-        margin = math.ceil(max(largest[5], 0) + arguments.allowance)
-        say(f"  margin: {max(largest[5], 0):.2f} + allowance {arguments.allowance:g}, rounded up: {margin} ps")
+        measured = max(largest[5], 0.0)
+        spread_part = arguments.spread_allowance * deviation
+        margin = math.ceil(measured + arguments.allowance + spread_part)
+        say(f"  margin: {measured:.2f} + {arguments.allowance:g} + {arguments.spread_allowance:g} x {deviation:.2f}"
+            f" (standard deviation), rounded up: {margin} ps")
+        if arguments.margin is not None:
+            verdict = "covers" if margin <= arguments.margin else "does not cover"
+            say(f"  the flow's margin of {arguments.margin:g} ps {verdict} it")
+            if margin > arguments.margin:
+                failures.append(f"derived margin {margin} ps over the flow's {arguments.margin:g} ps")
     say("")
 
     unpaired = {key: len(pair["flow_only"]) + len(pair["signoff_only"]) for key, pair in pairs.items()}
