@@ -40,3 +40,25 @@ hold-correlation: scripts/hold_correlation.py
 	  --under $(CORRELATION_UNDER) --spread-allowance $(CORRELATION_SPREAD) \
 	  --margin $$(sed -n 's/^export ECO_HOLD_MARGIN = //p' flow/config.mk) \
 	  --pairs $(BASELINE_CHECKS)/hold_pairs.tsv --report $(BASELINE_CHECKS)/hold_correlation.txt
+
+# The same difference taken apart on func at FF: the flow's parasitics against sign-off's in one timer,
+# each endpoint's path split into launch clock, data, capture clock, pessimism removal and hold time.
+PARTS_DIR := $(BASELINE_CHECKS)/parts
+PARTS_LIBS = $(call baseline_libs,FF)
+
+# $(1) timer, $(2) SPEF, $(3) report
+define hold_paths
+	CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(PARTS_LIBS)" CHECK_SPEF=$(2) \
+	  CHECK_SDC=constraints/func.sdc CHECK_RAW=$(3) $(1) -exit -no_init -threads 1 scripts/hold_paths.tcl \
+	  > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
+.PHONY: hold-parts
+
+hold-parts: hold-correlation scripts/hold_paths.tcl scripts/hold_parts.py $(CHECK_SCRIPTS)
+	mkdir -p $(PARTS_DIR)
+	$(call hold_paths,$(OPENROAD),$(CORRELATION_FLOW)/routed.spef,$(PARTS_DIR)/flow_spef.rpt)
+	$(call hold_paths,$(OPENROAD),$(CORRELATION_SIGNOFF)/parasitics/FF.spef,$(PARTS_DIR)/signoff_spef.rpt)
+	$(PYTHON) scripts/hold_parts.py --first $(PARTS_DIR)/flow_spef.rpt --second $(PARTS_DIR)/signoff_spef.rpt \
+	  --names "flow's parasitics" "sign-off's parasitics" --pairs $(BASELINE_CHECKS)/hold_pairs.tsv \
+	  --equal second signoff_ps --report $(PARTS_DIR)/parasitics.txt
