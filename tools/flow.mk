@@ -309,3 +309,13 @@ test-flow: $(FLOW_PLACED_DEF)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# The rest of the hold difference: the flow's timer against sign-off's on the same design and parasitics.
+# The flow's timer must give the flow's own routed hold slack at every endpoint.
+.PHONY: hold-parts-timer
+
+hold-parts-timer: hold-parts
+	$(call hold_paths,$(LAYPNR),$(CORRELATION_FLOW)/routed.spef,$(PARTS_DIR)/flow_timer.rpt)
+	$(PYTHON) scripts/hold_parts.py --first $(PARTS_DIR)/flow_timer.rpt --second $(PARTS_DIR)/flow_spef.rpt \
+	  --names "the flow's timer" "sign-off's timer" --pairs $(BASELINE_CHECKS)/hold_pairs.tsv \
+	  --equal first flow_ps --report $(PARTS_DIR)/timer.txt
