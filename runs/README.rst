@@ -342,6 +342,16 @@ whose record gave the area another way shows "not kept".
      - 0
      - n/a
      - `DRC windows of release 1.2 <drc_windows_1.2.rst>`_
+   * - hold-correlation-1.2
+     - 3949248
+     - release 1.2's layout, sign-off slack group alone, then ``make hold-parts-timer``
+     - +46.6
+     - 0
+     - +13.9
+     - n/a
+     - n/a
+     - n/a
+     - `Hold correlation of release 1.2 and the routed repair margin <hold_correlation_1.2.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
