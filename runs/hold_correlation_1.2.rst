@@ -15,7 +15,8 @@ The flow's side is release 1.2's own ``build/flow/eco`` folder. Its hold ECO add
 check of the routed design meets the margin of 10 ps``), so the final layout differs from the timed one only by its
 fill cells. ``make final`` was not run. ``make -n final`` shows that the floorplan would be rebuilt, because
 commits 3abd98b and 2b6a531 changed ``flow/config.mk`` and ``flow/floorplan.py`` after this layout was built, and
-the DEF's checksum was checked instead. The SRAM views were current (``make sram-views`` had nothing to do).
+the DEF's checksum was checked instead. ``make -n sram-views`` showed only its stamp, so the SRAM views were
+current.
 
 Everything ran on cores 12 to 14, at commit 3949248::
 
@@ -26,8 +27,8 @@ Everything ran on cores 12 to 14, at commit 3949248::
 
 Sign-off's timing folder gives every endpoint. For each mode and corner, ``timing/MODE/CORNER/sta.tsv`` holds one
 ``slack min`` row per endpoint with its check (hold or output hold), and the folder's ``hold.rpt`` only the five
-worst paths. We therefore used sign-off's own slacks and ran no timing of our own for the correlation.
-``scripts/hold_correlation.py`` checks that the least slack in each ``sta.tsv`` equals the one that
+worst paths of each clock. We therefore used sign-off's own slacks and ran no timing of our own for the
+correlation. ``scripts/hold_correlation.py`` checks that the least slack in each ``sta.tsv`` equals the one that
 ``report.json`` gives for that mode and corner (hold and output hold). As a second check, ``make hold-parts`` times
 func at FF in a session of our own (``scripts/hold_paths.tcl``) on the final DEF with sign-off's FF parasitics, and
 it gives sign-off's slack at all 23,754 endpoints within 0.01 ps.
@@ -73,7 +74,7 @@ the flow is never more than 2.70 ps better than sign-off, and at SS under 50 ps 
 By class of endpoint
 --------------------
 
-At FF in func (shift gives the same figures for the classes it times):
+At FF in func (shift gives nearly the same figures for the classes that it times):
 
 ==================  ======  =====  ====  ======  =====  =========  ==========  =========
 Class               Ends    Mean   Std   Min     Max    Under 30   Mean there  Max there
@@ -86,9 +87,10 @@ Output ports        271     -9.14  1.21  -14.52  -7.69  0
 Other pins          168     0.85   0.87  -3.55   3.97   0
 ==================  ======  =====  ====  ======  =====  =========  ==========  =========
 
-Other pins are the clock gates' enables. The classes differ by about 2 ps at most among the pins that a repair
-touches. The SRAM inputs read 1 ps worse at sign-off than the flops do, and the stage-1 capture flops 2 ps
-better.
+Other pins are the clock gates' enables. Among the pins that a repair touches, the classes differ by about 2 ps at
+most, and the stage-1 capture flops are the only class that reads better at sign-off than in the flow. Over all
+their pins the SRAM inputs read about 1 ps worse at sign-off than the flops' pins do, though not the 38 under 30
+ps.
 
 Where the difference comes from
 -------------------------------
@@ -109,12 +111,13 @@ Other D pins        0.42   2.69  -0.40   0.54  -0.48    0.10
 Output ports        -0.60  1.22  -5.41   0.95  -3.85    0
 ==================  =====  ====  ======  ====  =======  ====
 
-Sign-off extracts again in OpenROAD with a resistance for each cut layer, which the kit's LEF does not carry, and
-its SPEF holds 40.8 pF of wire capacitance against the flow's 45.2 pF. With sign-off's parasitics the data paths
-are about 0.5 ps faster and the clocks about 0.6 ps later, so the flow reads hold some 0.4 ps better. The SRAM
-inputs have longer data wires and a later clock pin, hence their extra picosecond. The ``cap_in`` pins and the output ports
-count from the register that the port budgets take as reference, so their launch and capture parts move together
-and leave little in the slack.
+The flow extracts in the layout tool without via resistance, since the kit's LEF gives none. Sign-off extracts
+again in OpenROAD with a resistance for each cut layer, and its SPEF holds 40.8 pF of wire capacitance against the
+flow's 45.2 pF. With sign-off's parasitics the data paths are about 0.5 ps faster, and the clocks about 0.6 ps
+later at both ends of a path, which mostly cancels. The flow therefore reads hold some 0.4 ps better. The SRAM
+inputs have longer data wires and a later clock pin, hence their extra picosecond. The ``cap_in`` pins and the
+output ports count from the register that the port budgets take as reference, so their launch and capture parts
+move together and leave little in the slack.
 
 ==================  =====  =====  =====  =======  ======
 Timer               Slack  Max    Data   Capture  CRPR
@@ -126,11 +129,13 @@ Other D pins        -0.04  0.08   -0.02  2.51     -2.51
 Output ports        -8.54  -8.18  0      26.03    -17.46
 ==================  =====  =====  =====  =======  ======
 
-On the same parasitics the flow's timer puts every capture clock 2.5 ps later and takes back 2.5 ps more
-pessimism, which cancels between registers. Paths that start at a port have no pessimism to take back, so the flow
-reads the ``cap_in`` pins 2.0 ps and the output ports 8.5 ps worse than sign-off does. On 1,666 further endpoints,
-mostly D pins in the FFTs, the blender and the pilot tracker, the flow's timer finds a data path shorter by up to
-22 ps. Under 30 ps the timer never makes the flow better than sign-off by more than 0.10 ps. We have not traced why the two timers split the capture clock differently.
+On the same parasitics the flow's timer puts a register's capture clock 2.5 ps later and takes back 2.5 ps more
+pessimism, which cancels. On paths from and to the ports it does not cancel, and the flow reads the ``cap_in`` pins
+2.0 ps and the output ports 8.5 ps worse than sign-off does. On 1,666 further endpoints, mostly D pins in the FFTs,
+the blender and the pilot tracker, the flow's timer reads more than 0.5 ps less, at 1,436 of them because it finds
+a data path shorter by up to 22 ps. Under 30 ps the timer never makes the flow better than sign-off by more than
+0.10 ps. We have not traced why the two timers split the
+capture clock differently.
 
 The margin
 ----------
@@ -155,12 +160,12 @@ smaller than the derived figure. The margin in ``flow/config.mk`` was left at 10
 release 1.3's flow.
 
 Release 1.3 moves the SRAM clock pins higher in the ``core_clk`` tree and puts HB2 to HB4 delay cells on the
-``cap_in`` paths. Neither should move its class past the margin. An SRAM pin's difference is largest at any slack
-at 3.07 ps, and a shorter capture clock path can only shrink its clock part. The ``cap_in`` pins read 2 ps better
-at sign-off because of the timer's part, which sits on the clock side and does not depend on the data path, and
-their data part is 0.5 ps today with four or five BUFx2 on each pin. The D pins that capture SRAM read data will
-lose hold slack when the SRAM clock is advanced, but they hold more than 160 ps today with differences of -1.6 to
-+0.5 ps.
+``cap_in`` paths. Neither should move its class past the margin. The largest difference at any SRAM pin, whatever
+its slack, is 3.07 ps, and a shorter capture clock path can only shrink the clock part of it. The ``cap_in`` pins
+read 2 ps better at sign-off because of the timer's part, which sits on the clock side and does not depend on the
+data path, and their data part is 0.5 ps today with four or five BUFx2 on each pin. The D pins that capture SRAM
+read data will lose hold slack when the SRAM clock is advanced, but they hold more than 160 ps today with
+differences of -1.6 to +0.5 ps.
 
 Failures seen
 -------------
