@@ -176,7 +176,8 @@ def main():
     parser.add_argument("--spread-allowance", type=float, default=0.0,
                         help="further allowance in standard deviations of the differences under --under")
     parser.add_argument("--margin", type=float, help="the flow's hold margin, ps; fails if the derived one is larger")
-    parser.add_argument("--max-unpaired", type=int, default=0, help="endpoints allowed on one side only, per mode and corner")
+    parser.add_argument("--max-unpaired", type=int, default=0,
+                        help="endpoints allowed on one side only, per mode and corner")
     parser.add_argument("--pairs", type=Path, help="write every pair as TSV")
     parser.add_argument("--report", type=Path, help="write the report here as well")
     arguments = parser.parse_args()
@@ -278,7 +279,8 @@ def main():
 
     # binding corner
     say("Binding corner: endpoints timed at both corners, and which gives less hold slack")
-    say(f"{'mode':<8} {'timer':<9} {'both':>7} {'FF less':>8} {'SS less':>8} {'equal':>6} {'worst FF':>9} {'worst SS':>9}")
+    say(f"{'mode':<8} {'timer':<9} {'both':>7} {'FF less':>8} {'SS less':>8} {'equal':>6}"
+        f" {'worst FF':>9} {'worst SS':>9}")
     for mode in arguments.modes:
         if (mode, "FF") not in pairs or (mode, "SS") not in pairs:
             continue

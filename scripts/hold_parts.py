@@ -114,7 +114,8 @@ def main():
 
     first, second = sides["first"], sides["second"]
     lines = [f"Hold slack of {arguments.names[0]} minus {arguments.names[1]}, {arguments.mode} {arguments.corner}, ps",
-             "Each part is the first less the second, and slack = launch + data - capture - uncertainty - crpr - hold.", ""]
+             "Each part is the first less the second,"
+             " and slack = launch + data - capture - uncertainty - crpr - hold.", ""]
     for side, column in arguments.equal:
         lines.append(f"{arguments.names[0] if side == 'first' else arguments.names[1]} gives {column} at every endpoint"
                      f" within 0.01 ps")
