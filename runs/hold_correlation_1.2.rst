@@ -180,6 +180,9 @@ The correlation script was run on damaged copies of its inputs, in a scratch fol
   follows; func FF: 47480 unpaired endpoints, at most 0 allowed; ...``, exit 1
 - ``--margin 3``: ``FAIL, derived margin 4 ps over the flow's 3 ps``, exit 1
 
+The same faults, and a sign-off folder whose ``report.json`` disagrees with its ``sta.tsv``, are planted in small
+made-up inputs by ``tests/checks/test_hold_correlation.py``, which CI runs with the other check scripts' tests.
+
 ``scripts/hold_parts.py`` failed on a path report cut off after 20 MB (``FAIL, .../cut.rpt: the last path has
 no slack``) and when told that the flow's parasitics must give sign-off's slack (``FAIL, first differs from
 signoff_ps by up to 16.486 ps``), both with exit 1. Its first run stopped on a capture pin line without a delay
