@@ -1,5 +1,5 @@
-# Power, area, hold-buffer and clock-gating baseline of the routed slice, included by the top Makefile after
-# mk/checks.mk
+# Power, area, hold-buffer and clock-gating baseline of the routed slice, and its hold correlation with sign-off,
+# included by the top Makefile after mk/checks.mk
 
 # The sign-off folder must hold a passed power group on the layout in CHECK_DEF:
 #   signoff run signoff/fde_slice.toml --only power --out $(BASELINE_SIGNOFF)
