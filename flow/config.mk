@@ -79,10 +79,12 @@ export SETUP_SLACK_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prep.tcl
 
 # hold ECO on the routed design, in the fill step, from the routed timing in ECO_DIR
-# The margin leaves room for sign-off's own extraction.
+# The margin covers sign-off's own extraction and timer: on release 1.2's layout the flow read at most 2.7 ps
+# more hold slack than sign-off at any endpoint under 30 ps, plus two standard deviations (run record "Hold
+# correlation of release 1.2 and the routed repair margin").
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_DIR = $(FLOW_BUILD)/eco
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 4
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prep.tcl
