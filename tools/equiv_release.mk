@@ -1,6 +1,6 @@
 # Equivalence of two routed netlists of the slice, included by the top Makefile after tools/flow.mk
 
-EQUIV_GOLDEN ?= build/release/1.1/build/eco1/layout/final/fde_slice.v
+EQUIV_GOLDEN ?= build/release/1.2/build/flow/final/fde_slice.v
 EQUIV_REVISED ?= $(FLOW_FINAL)/fde_slice.v
 EQUIV_RELEASE_DIR := build/equiv-release
 EQUIV_RELEASE_BUDGET ?= 1800
