@@ -85,6 +85,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prep.tcl
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_DIR = $(FLOW_BUILD)/eco
 export ECO_HOLD_MARGIN = 4
+# SLVT cells of the routed design go to RVT or LVT where every setup path at SS keeps this margin in ps.
+# It is the 20 ps of SETUP_SLACK_MARGIN, which sign-off must keep, and 5 ps for the difference between
+# the flow's routed timing and sign-off's, which has been up to 5 ps.
+export VT_SETUP_MARGIN = 25
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prep.tcl

@@ -1,26 +1,31 @@
-# Lane Vt swaps and hold ECO on the routed design, ahead of the fill cells
+# Lane and Vt swaps, ahead of the hold ECO on the routed design and the fill cells
 
-# lane swaps
+# lane and Vt swaps
 # The hold timing in ECO_DIR was taken with these swaps in place, so they come first.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set channel [open $::env(ECO_DIR)/lane_swaps.txt]
-set swapped 0
-while {[gets $channel line] >= 0} {
-  lassign $line name master
-  set inst [$block findInst $name]
-  set target [$db findMaster $master]
-  if {$inst eq "NULL" || $target eq "NULL"} {
-    error "lane swap $name to $master: no such instance or master"
+foreach {kind list} {lane lane_swaps.txt Vt vt_swaps.txt} {
+  set channel [open $::env(ECO_DIR)/$list]
+  set swapped 0
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 2} {
+      error "$list: unreadable line '$line'"
+    }
+    lassign $line name master
+    set inst [$block findInst $name]
+    set target [$db findMaster $master]
+    if {$inst eq "NULL" || $target eq "NULL"} {
+      error "$kind swap $name to $master: no such instance or master"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $target
+    $inst setDoNotTouch $kept
+    incr swapped
   }
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster $target
-  $inst setDoNotTouch $kept
-  incr swapped
+  close $channel
+  utl::info FLW 978 "eco: $swapped cells swapped from $list"
 }
-close $channel
-utl::info FLW 978 "eco: $swapped lane cells swapped"
 
 # hold misses
 # Delay buffers go before each pin that misses the margin in either mode at either corner, as read from
