@@ -138,12 +138,13 @@ define timing_runs
 	done
 endef
 
-# lane Vt swaps and hold ECO on the routed design, then the fill cells
+# lane and Vt swaps and hold ECO on the routed design, then the fill cells
 # The routed design is extracted, and its receive lanes are measured with one corner a session, along
 # with every Vt choice of each band's capture branch and lane buffers. The swaps chosen from those go
-# into a copy of the design, which both modes are timed on at SS and FF. The fill step's hook then makes
-# the same swaps, buffers every pin that misses the hold margin (ECO_HOLD_MARGIN in flow/config.mk) and
-# routes the touched nets again.
+# into a copy of the design. On that copy, SLVT cells outside the lanes, ports and clock trees are then
+# raised to RVT or LVT where setup at SS keeps VT_SETUP_MARGIN, and both modes are timed at SS and FF
+# on the result. The fill step's hook then makes the same swaps, buffers every pin that misses the hold
+# margin (ECO_HOLD_MARGIN in flow/config.mk) and routes the touched nets again.
 ECO_DIR := $(FLOW_BUILD)/eco
 ECO_LANE_SCRIPTS := flow/lanes.tcl flow/lane_measure.tcl flow/lane_choose.tcl
 eco: $(FLOW_RESULTS)/5_route.odb
@@ -166,7 +167,7 @@ endef
 $(STAMPS)/eco: $(FLOW_RESULTS)/5_2_route.odb FORCE
 	+@$(STAMP) $@ --target $(FLOW_RESULTS)/5_route.odb --text "$(LAYOUT_SETTINGS)" \
 	  $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/eco.tcl flow/extract.tcl flow/timing_report.tcl \
-	  $(ECO_LANE_SCRIPTS) constraints/func.sdc constraints/shift.sdc flow/config.mk $(ASAP7_DIR)/rcx_patterns.rules \
+	  $(ECO_LANE_SCRIPTS) flow/vt_recover.tcl constraints/func.sdc constraints/shift.sdc flow/config.mk $(ASAP7_DIR)/rcx_patterns.rules \
 	  $(ASAP7_DIR)/setRC.tcl $(TIMING_LIBS_slow) $(TIMING_LIBS_fast)
 
 $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/eco
@@ -181,7 +182,13 @@ $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/eco
 	  $(FLOW_PIN) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/lane_choose.tcl > $(ECO_DIR)/lane_choose.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/lane_choose.log; exit 1; }
 	grep -h "FLW-097[56]" $(ECO_DIR)/lanes_before.*.log $(ECO_DIR)/lane_choose.log
-	$(call timing_runs,$(ECO_DIR)/lanes.odb,$(ECO_DIR)/routed.spef,$(ECO_DIR))
+	VT_DB=$(ECO_DIR)/lanes.odb VT_SPEF=$(ECO_DIR)/routed.spef VT_SDC=constraints/func.sdc VT_LIBS="$(TIMING_LIBS_slow)" \
+	  VT_RC=$(ASAP7_DIR)/setRC.tcl VT_SETUP_MARGIN=$$(sed -n 's/^export VT_SETUP_MARGIN = //p' flow/config.mk) \
+	  VT_SWAPS=$(ECO_DIR)/vt_swaps.txt VT_OUT_DB=$(ECO_DIR)/vt.odb \
+	  $(FLOW_PIN) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/vt_recover.tcl > $(ECO_DIR)/vt_recover.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/vt_recover.log; exit 1; }
+	grep -h "FLW-098" $(ECO_DIR)/vt_recover.log
+	$(call timing_runs,$(ECO_DIR)/vt.odb,$(ECO_DIR)/routed.spef,$(ECO_DIR))
 	cat $(ECO_DIR)/*.summary
 	/usr/bin/time -f "eco and fill: %e s, %M kB" $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -h "FLW-097" $(FLOW_LOGS)/5_3_fillcell.log
