@@ -123,6 +123,7 @@ dict for {band ports} $lane_ports {
 # candidates, largest slack first
 set kept_names {rxa_lane_delay* rxb_lane_delay* rx?_capture_clock* *_port port_buffer*}
 set excluded [dict create name 0 dont_touch 0 clock 0 lane 0]
+set left {}
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -146,6 +147,7 @@ foreach inst [$block getInsts] {
   }
   if {$reason ne ""} {
     dict incr excluded $reason
+    dict set left $inst $reason
     continue
   }
   set slack ""
@@ -232,6 +234,7 @@ foreach item $candidates {
   }
   if {!$done} {
     incr refused
+    dict set left $inst timing
   }
 }
 
@@ -255,6 +258,14 @@ foreach class {flop buffer logic} {
 }
 utl::info FLW 983 [format "vt_recover: %d cells swapped, %d kept at SLVT for timing, %d SLVT cells of %d (%.1f%%)" \
   [expr {[llength $swaps] / 2}] $refused $slvt $cells $share]
+set kept [dict create name 0.0 dont_touch 0.0 clock 0.0 lane 0.0 timing 0.0]
+set scene [sta::cmd_scene]
+dict for {inst reason} $left {
+  set leakage [lindex [sta::instance_power [sta::db_to_sta_inst $inst] $scene] 2]
+  dict set kept $reason [expr {[dict get $kept $reason] + $leakage * 1e3}]
+}
+set figures [lmap {reason value} $kept { format "%s %.4f" $reason $value }]
+utl::info FLW 985 "vt_recover: leakage of the cells left at SLVT in mW, [join $figures {, }]"
 utl::info FLW 984 [format "vt_recover: after, worst setup %.1f ps, %d slew and %d capacitance violations, cell leakage %.4f mW" \
   [sta::worst_slack -max] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $leakage_after]
 write_db $::env(VT_OUT_DB)
