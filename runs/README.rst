@@ -343,7 +343,7 @@ whose record gave the area another way shows "not kept".
      - n/a
      - `DRC windows of release 1.2 <drc_windows_1.2.rst>`_
    * - hold-correlation-1.2
-     - 3949248
+     - 110a823
      - release 1.2's layout, sign-off slack group alone, then ``make hold-parts-timer``
      - +46.6
      - 0
@@ -352,6 +352,16 @@ whose record gave the area another way shows "not kept".
      - n/a
      - n/a
      - `Hold correlation of release 1.2 and the routed repair margin <hold_correlation_1.2.rst>`_
+   * - vt-recovery
+     - 4e5aa27
+     - ECO and final on release 1.2's routing, sign-off slack, power and electrical groups
+     - +28.2
+     - 0
+     - +13.6
+     - n/a
+     - not run
+     - unchanged
+     - `Vt recovery <vt_recovery.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
