@@ -18,7 +18,7 @@ commits 3abd98b and 2b6a531 changed ``flow/config.mk`` and ``flow/floorplan.py``
 the DEF's checksum was checked instead. ``make -n sram-views`` showed only its stamp, so the SRAM views were
 current.
 
-Everything ran on cores 12 to 14, at commit 3949248::
+Everything ran on cores 12 to 14, at commit 110a823::
 
   taskset -c 12-14 signoff run signoff/fde_slice.toml --only slack --out build/signoff/slack12 -j 3
     PASS  slack        36 of 36 items passed, 229 s

@@ -7,7 +7,7 @@ three flavours of a cell have the same size, pins and pin shapes (checked on the
 masters against their RVT and LVT twins), so a swap needs no placement or routing, and the routed parasitics stay
 valid while the swaps are chosen.
 
-The figures below come from ``make final FLOW_CPUS=6-7 FLOW_THREADS=2`` at commit 34ba6ab, on the routed database of
+The figures below come from ``make final FLOW_CPUS=6-7 FLOW_THREADS=2`` at commit 4e5aa27, on the routed database of
 release 1.2 (final DEF before the change sha256 ``50e81e0b3a92``, after it ``7008efe9948d``), followed by ``make
 timing-final`` and three sign-off groups run alone on the result::
 
