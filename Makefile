@@ -16,6 +16,7 @@ include tools/equiv_release.mk
 include tools/sim.mk
 include mk/checks.mk
 include mk/recovery.mk
+include tools/power.mk
 include mk/releases.mk
 
 # reference model and the bench's vectors
