@@ -362,6 +362,17 @@ whose record gave the area another way shows "not kept".
      - not run
      - unchanged
      - `Vt recovery <vt_recovery.rst>`_
+   * - power-estimate
+     - 5d8287f
+     - release 1.2's layout, sign-off power group on the streaming window, baseline, and the power estimate at
+       placement, tree, global route, routed and final
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,921
+     - `Power estimate in the layout session <power_estimate.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
