@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/lanes.tcl
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set scenes [lmap scene [sta::scenes] { $scene name }]
 
@@ -77,6 +78,36 @@ dict for {sram pins} $srams {
   utl::info FLW 950 "clock_tree: [$sram getName] on [$parent getName] through [get_full_name $buffer],\
     [format %.1f [expr {double($best_distance) / $dbu}]] um from its leaf"
 }
+
+# core and memory trees in LVT
+# The tree builder takes SLVT buffers, and clock_prep.tcl SLVT gates, which the receive trees need to stay
+# under 150 ps. The core and memory trees have room: in LVT they gain some 30 ps of insertion at SS and
+# lose two thirds of their buffers' leakage and a quarter of their internal power.
+set lvt_swaps 0
+foreach port {core_clk mem_clk} {
+  set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set nets [list [[$port_buffer findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || ([[$inst getMaster] isSequential] && ![string match ICG* $master])} continue
+      set lvt [$db findMaster [regsub {_SL$} $master _L]]
+      if {([string match BUF*_SL $master] || [string match ICG*_SL $master]) && ![$inst isDoNotTouch] && $lvt ne "NULL"} {
+        $inst swapMaster $lvt
+        incr lvt_swaps
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 958 "clock_tree: $lvt_swaps core and memory tree buffers and gates now LVT"
 estimate_parasitics -placement
 
 # clock figures after the tree, before any adjustment
@@ -169,7 +200,7 @@ dict for {sram buffer} $sram_buffers {
     set tap $upper
     $input connect $tap
     lassign [[[$tap getFirstOutput] getInst] getLocation] x y
-    set feeder [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [sta::db_to_sta_pin $input] \
+    set feeder [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta::db_to_sta_pin $input] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_feed -net_name sram_feed]]
     estimate_parasitics -placement
     incr levels
@@ -255,8 +286,10 @@ source $::env(FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
 
 # setup repair on the tree's own latencies, in both modes
-# Hold is repaired once, on the routed design's extracted parasitics (eco.tcl).
-repair_timing_helper -setup
+# Hold is repaired once, on the routed design's extracted parasitics (eco.tcl). The repair changes only the
+# cells of failing paths: left to size all cells together, it took flops and logic up to larger cells
+# on paths that met, 152 flops to x4 among them.
+repair_timing_helper -setup -few_cells
 detailed_placement
 estimate_parasitics -placement
 report_tns
