@@ -4,7 +4,7 @@ EQUIV_GOLDEN ?= build/release/1.2/build/flow/final/fde_slice.v
 EQUIV_REVISED ?= $(FLOW_FINAL)/fde_slice.v
 EQUIV_RELEASE_DIR := build/equiv-release
 EQUIV_RELEASE_BUDGET ?= 1800
-EQUIV_RELEASE_SCRIPTS := tools/equiv_netlist.py tools/equiv_enable.py tools/equiv_summary.py
+EQUIV_RELEASE_SCRIPTS := tools/equiv_netlist.py tools/equiv_summary.py
 
 .PHONY: equiv-release
 
@@ -15,10 +15,8 @@ $(STAMPS)/equiv-release: $(EQUIV_GOLDEN) $(EQUIV_REVISED) FORCE
 	  $(EQUIV_GOLDEN) $(EQUIV_REVISED) $(EQUIV_RELEASE_SCRIPTS) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
 
 # Registers pair by name, one to one, with scan_en and scan_mode held low. The scan outputs are left out
-# because the chain order differs between layouts.
-# Each flop behind a clock gate gets the gate's enable folded into its D pin, in both copies. Without
-# that the D pins are also compared on cycles that the gate blocks, and release 1.1's read-data ECO,
-# which leaves the read strobe to the gate, differs from synthesis there (32 reg_rdata bits).
+# because the chain order differs between layouts. Both netlists come from the same synthesis, so their clock
+# gates pair as registers do and are compared as they stand.
 # The tool's own budget ends the search. The outer time-out only catches a run that hangs past it.
 # A failed run removes its stamp, so the next call runs again and the failing report stays readable.
 $(EQUIV_RELEASE_DIR)/summary.txt: $(STAMPS)/equiv-release
@@ -26,9 +24,7 @@ $(EQUIV_RELEASE_DIR)/summary.txt: $(STAMPS)/equiv-release
 	mkdir -p $(@D)/in
 	for side in golden:$(EQUIV_GOLDEN) revised:$(EQUIV_REVISED); do \
 	  name=$${side%%:*}; netlist=$${side#*:}; \
-	  $(PYTHON) tools/equiv_netlist.py $$netlist $(@D)/in/$$name.ports.v fde_slice scan_out || exit 1; \
-	  $(PYTHON) tools/equiv_enable.py $(@D)/in/$$name.ports.v $(@D)/in/$$name.v --report $(@D)/$$name.gates.txt || exit 1; \
-	  rm $(@D)/in/$$name.ports.v; \
+	  $(PYTHON) tools/equiv_netlist.py $$netlist $(@D)/in/$$name.v fde_slice scan_out || exit 1; \
 	done
 	{ echo "input_paths:"; \
 	  echo "  - in/golden.v"; \
