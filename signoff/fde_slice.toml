@@ -183,3 +183,18 @@ build = "python3 tests/faults/move_pin.py build/handoff/fde_slice.lef cap_in_dat
 command = "make check-lef"
 says = "lef: FAIL, the abstract differs from release 1.0's"
 needs = ["build/release/1.1/build/handoff/1.0/fde_slice.lef", "build/handoff/fde_slice.lef"]
+
+# power recovery: standard cells on the streaming window at least 7% below release 1.2's 25.92 mW, and no more
+# cell area than release 1.2's
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 24.10
+
+[[goal]]
+figure = "power_mw"
+max = 40.46
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8920.7
