@@ -238,3 +238,87 @@ written.
      - None in the design. A unit bench of the count module drives both counts to their stops, and the run record
        says that the top-level bench does not reach them.
      - ``tests/unit/clip`` (CI step ``clip-status-unit``)
+
+Release 1.3
+-----------
+
+The first draft of the plan's section for release 1.3 (power recovery) was read against the requirements, the rest
+of the plan and release 1.2 as built. Each finding came with a worked case, and the plan was fixed before the flow
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The floorplan sized the die from 52% of the synthesized area and rounded the height to 0.54 um, which gives
+       1.2's 212.76 x 106.38 um only for a netlist between about 10,947 and 11,062 um2. A netlist some 45 um2
+       smaller steps down to 211.68 x 105.84 um and a LEF unlike release 1.0's, and one step up passes the
+       die-area limit.
+     - serious
+     - The die and core are fixed inputs of the floorplan, and the step stops when the netlist needs more than 52%
+       of the core. The xp bar is lifted only where the routed hold repair places delay cells, never in synthesis.
+     - ``make check-lef`` and the die-area limit on the 1.3 layout, and ``tests/flow/test_floorplan_fit.py``, in
+       which a netlist with 600 more flops (52.7%) stops the step
+   * - P2
+     - The baseline script reads only a sign-off power folder on a final layout, and the power run alone takes tens
+       of minutes, so no change could be judged before a whole flow and a power run.
+     - serious
+     - A power estimate in the flow session, with the workload's activity and the baseline's groups, calibrated
+       once on release 1.2's final layout.
+     - run record "Power estimate in the flow session": 1.0% above the baseline on the standard cells
+   * - P3
+     - The port budgets count from the ``mem_clk`` register nearest the mean. Clocking the 257 stage-1 flops A
+       earlier moves the mean by A/2, so either stage 1 gains little or ``cap_in`` hold counts from a register 12 ps
+       after the mean at FF. The worst pin needs 40.3 ps at FF, which two BUFx2 do not give.
+     - serious
+     - The ``mem_clk`` tree stays balanced, and the hold comes from HB2 to HB4 delay cells chosen at FF, with setup
+       checked at SS.
+     - the clock script's port-register offsets at SS and FF, and the hold cells at each ``cap_in`` pin, in the
+       record "Release 1.3"
+   * - P4
+     - ``out_sample`` loads on ``keep`` without reset or gate. A new gate with enable ``keep | rst`` loads it during a
+       core reset after flush blocks, which the equivalence with release 1.2 reports on 12 points and which shows
+       at the port. A new mutant survivor under the locked testbench could not get a better test.
+     - serious
+     - The RTL stays exactly release 1.2's. The 1,205 ungated flops are measured on the window and left for a later
+       RTL job.
+     - ``make equiv-release`` against release 1.2's routed netlist, every point proved
+   * - P5
+     - 995 buffers on pins that meet hold without them is the total over all classes. The scan and internal-D class
+       has 962.
+     - minor
+     - The class row says 962.
+     - the hold-buffer table by class in the record "Release 1.3"
+   * - P6
+     - A 20-flop engine gate open 44% of the whole run saves 8.5 uW, but at about 96% in the streaming window 0.6
+       uW, less than the gate's own 1.5 uW.
+     - minor
+     - No gate is added in this release (P4). The later job judges gates on the streaming window.
+     - the ungated flops' figures on the window in the record "Release 1.3"
+   * - P7
+     - The hold-buffer and leakage goals give about 0.34 and 0.28 mW, 4.2% of 14.67 mW, and sizing had no estimate,
+       so the 5% total was not derived.
+     - minor
+     - Each class is estimated from the before figures first, and the total goal is at least 5%, raised where the
+       estimates show more.
+     - the estimates beside the results in the record "Release 1.3", and the power goal of the sign-off run
+   * - P8
+     - Lane paths have about 200 ps of setup room, so a swap that only keeps the setup margin would take the lane
+       delay cells from SLVT to RVT. At 6.5 cells a lane and +10.1 ps each at SS, the SS window would move from -8.7
+       to +20.1 ps to +57 to +86 ps, outside +/-50 ps.
+     - minor
+     - Lane delay cells, capture branches, port buffers and clock cells are left out of the Vt swap by name and by
+       trace.
+     - the per-lane report at SS and FF on the 1.3 layout
+   * - P9
+     - The default mutant draw passes at exactly its bar, and the testbench is locked for this release, so one new
+       survivor would fail the release.
+     - minor
+     - As P4: the RTL is unchanged, so the draw is too.
+     - the mutant check of the release run

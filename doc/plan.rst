@@ -981,3 +981,95 @@ Three checks tie release 1.2 to the earlier ones:
 
 Releases 1.0 and 1.1 are built from commits ec576a1 and 6cdca9a (``mk/releases.mk``).
 
+
+Release 1.3: power recovery
+===========================
+
+The chip carries 128 slices, so a milliwatt saved in one slice saves 128 mW in the acquisition ASIC. Release 1.3
+lowers the standard-cell power of release 1.2 by layout work alone. The RTL, the testbench and its cases, the
+pins and LEF, the floorplan, both SDC files and the locked limits are release 1.2's, and the routed netlist is
+proved equal to release 1.2's with scan held off.
+
+Power basis
+-----------
+
+The workload streams blocks for about a third of its run, and the chip spends its acquisition time streaming. The
+sign-off power check therefore reads the window from the bench's ``stream_start_ns`` to its ``stream_end_ns``
+(5,441 to 8,908 ns), and every before-and-after figure of this release is taken on that window. On it release 1.2
+draws 42.27 mW, of which the SRAMs take 16.35 mW and the standard cells 25.92 mW. The clock network is 15.65 mW of
+that (10.12 mW in the flops' clock pins, 5.19 mW in the tree), the logic 6.81 mW, the registers 2.61 mW, the hold
+buffers 0.81 mW and the leakage 0.80 mW, 0.63 mW of it in SLVT cells (record "Power and area baseline of release
+1.2", rerun on the window).
+
+Changes are judged at the tree, global routing or the routed design with a power estimate in the flow's own
+session (``make power-estimate``). It reads the workload's activity from release 1.2's sign-off power run, sorts the
+cells into the baseline's groups, and on release 1.2's final layout it reads 1.0% above the baseline on the
+standard cells (run record "Power estimate in the flow session").
+
+Outline
+-------
+
+From this release the die (212.76 x 106.38 um) and the core are fixed inputs of the floorplan
+(``FLOORPLAN_DIE`` and ``FLOORPLAN_CORE``). Sized from 52% of each netlist, a netlist some 45 um2 smaller would have
+stepped the die down a row and changed the LEF, and one step up would pass the die-area limit. ``flow/floorplan.py``
+stops when a netlist needs more than 52% of the fixed core. The netlist of this release takes 51.7%.
+
+Causes and fixes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Class (1.2)
+     - Cause
+     - Fix
+   * - hold buffers at SRAM inputs (1,499)
+     - Every SRAM input has 50 ps of hold at every corner, and the SRAM clock pins arrived 14 to 25 ps after the
+       registers that drive them.
+     - Each SRAM's clock buffer is fed from higher in the ``core_clk`` tree, one tree level at a time, until its
+       inputs keep 15 ps of hold at FF on the tree step's estimate (``SRAM_HOLD_TARGET``). A feeder next to the tree
+       buffer drives the way to the SRAM, because a long stub on an upper tree net slowed every register under it
+       by up to 65 ps at SS. The SRAM setup paths have at least 280 ps at SS and the read data 290 ps, so the
+       advance costs them nothing that matters.
+   * - hold buffers at ``cap_in_*`` (1,066)
+     - The input delay of 0 ps counts from the reference register, and the stage-1 flops' late arrival lies 28 ps
+       behind it with no common path.
+     - The kit's delay cells HB2 to HB4 (21, 30 and 41 ps at FF on a placed trial), one or two a pin, chosen at FF.
+       Setup at SS has about 160 ps to spare on these paths. The ``mem_clk`` tree is unchanged.
+   * - hold buffers at scan and internal D pins (1,321)
+     - A 15 ps repair margin at the tree step and at global routing, on top of the 10 ps of the routed repair, and
+       shift-mode paths from the short receive trees into the core tree.
+     - Hold is repaired once, on the routed design's extraction, to 4 ps. The flow read at most 2.7 ps more hold
+       slack than sign-off at any endpoint under 30 ps on release 1.2, and two standard deviations round that up
+       (run record "Hold correlation of release 1.2 and the routed repair margin"). Delay buffers on the scan
+       input of the receive trees' root muxes, which the functional clocks do not pass, bring the receive
+       registers to within 8 ps of the core tree in shift mode.
+   * - SLVT leakage (0.63 mW)
+     - Synthesis at SS uses SLVT freely, and the tree builder uses SLVT buffers.
+     - After routing, SLVT cells go to RVT or LVT where every setup path through them keeps 25 ps at SS in the
+       flow's timing (``VT_SETUP_MARGIN``), the 20 ps setup margin plus 5 ps for the difference to sign-off. Lane
+       delay cells, capture branches, port buffers and the clock trees are left out by name and by trace (run
+       record "Vt recovery on the routed design"). The core and memory trees, whose insertion has room, take LVT
+       buffers and gates by their own step, with insertion and skew measured. The receive trees stay SLVT to keep
+       under 150 ps.
+   * - flop and logic sizing
+     - Setup repair after the tree sized all cells together for slack and area, and took flops and logic on paths
+       that met to larger cells (152 flops at x4).
+     - The repair after the tree changes only the cells of failing paths.
+
+Estimates and goal
+------------------
+
+Each class was estimated from the before figures on the window, and then taken to the layout one at a time with the
+flow's estimate. The goal in ``signoff/fde_slice.toml`` is standard-cell power on the window at least 7% below
+release 1.2's (24.11 mW), with the total at most 40.46 mW, because the estimates add up to about 8%. Cell area
+stays at or under release 1.2's 8,920.7 um2.
+
+Flops without a clock gate
+--------------------------
+
+1,205 flops have no clock gate. Their clock pins are measured on the window in the release record and left for a later
+RTL job, which will judge each gate on the streaming window: a gate added to release 1.2's RTL would load registers
+without reset during a core reset after flush blocks, a change of function that the equivalence with release 1.2
+would report.
