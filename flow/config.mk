@@ -79,12 +79,13 @@ export SETUP_SLACK_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prep.tcl
 
 # hold ECO on the routed design, in the fill step, from the routed timing in ECO_DIR
-# The margin covers sign-off's own extraction and timer: on release 1.2's layout the flow read at most 2.7 ps
-# more hold slack than sign-off at any endpoint under 30 ps, plus two standard deviations (run record "Hold
-# correlation of release 1.2 and the routed repair margin").
+# The margin covers sign-off's own extraction and timer. Below 30 ps the flow read at most 2.7 ps more hold slack
+# than sign-off at any endpoint, on release 1.2's layout and on release 1.3's with a 4 ps margin. Two standard
+# deviations on top give 4 and 5 ps (run record "Hold correlation of release 1.2 and the routed repair margin"),
+# and the larger stands.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_DIR = $(FLOW_BUILD)/eco
-export ECO_HOLD_MARGIN = 4
+export ECO_HOLD_MARGIN = 5
 # SLVT cells of the routed design go to RVT or LVT where every setup path at SS keeps this margin in ps.
 # It is the 20 ps of SETUP_SLACK_MARGIN, which sign-off must keep, and 5 ps for the difference between
 # the flow's routed timing and sign-off's, which has been up to 5 ps.
