@@ -289,7 +289,7 @@ estimate_parasitics -placement
 # Hold is repaired once, on the routed design's extracted parasitics (eco.tcl). The repair changes only the
 # cells of failing paths: left to size all cells together, it took flops and logic up to larger cells
 # on paths that met, 152 flops to x4 among them.
-repair_timing_helper -setup -few_cells
+repair_timing_helper -setup -few_cells -skip_cell_moves
 detailed_placement
 estimate_parasitics -placement
 report_tns
