@@ -167,6 +167,41 @@ data path, and their data part is 0.5 ps today with four or five BUFx2 on each p
 read data will lose hold slack when the SRAM clock is advanced, but they hold more than 160 ps today with
 differences of -1.6 to +0.5 ps.
 
+Release 1.3's layouts
+---------------------
+
+The same target was run on two layouts of release 1.3, with the flow's timing of the final database
+(``CORRELATION_FLOW=build/flow/timing/final``, one mode and corner a session on the flow's own extraction of the
+final layout, so that the repair's buffers are on both sides) and a sign-off slack run on each:
+
+=====================================  =========  =========  ===========  ==========  =======  ===========
+Layout                                 Margin     Ends       Largest      Std under   Derived  Sign-off
+                                       in flow    under 30   difference   30 ps                worst hold
+=====================================  =========  =========  ===========  ==========  =======  ===========
+release 1.2                            10 ps      12,958     2.70 ps      0.47 ps     4 ps     +13.9 ps
+release 1.3 trial, 4 ps margin         4 ps       13,135     2.72 ps      0.65 ps     5 ps     +3.5 ps
+release 1.3 as released                5 ps       13,080     3.74 ps      0.70 ps     6 ps     +5.1 ps
+=====================================  =========  =========  ===========  ==========  =======  ===========
+
+The trial with 4 ps failed the target (``derived margin 5 ps over the flow's 4 ps``), and the margin went to 5 ps.
+The released layout fails it again (``derived margin 6 ps over the flow's 5 ps``). Its largest difference sits at
+``u_ifft.group[3].u_bf2i.ram_line.u_line.u_ram.u_macro/wdata_in[43]``, 29.7 ps in the flow and 25.9 ps at sign-off,
+and on both 1.3 layouts the largest differences lie at SRAM inputs with 20 ps or more of slack. Nearer the margin
+the differences are smaller (func at FF, flow minus sign-off):
+
+==================  ======  ==========
+Flow slack under    Ends    Largest
+==================  ======  ==========
+10 ps               112     1.55 ps
+15 ps               450     1.79 ps
+20 ps               1,382   2.59 ps
+30 ps               13,080  3.74 ps
+==================  ======  ==========
+
+Every pin that the repair brought to its margin is in the first row, and sign-off's worst hold on the released
+layout is +5.1 ps. The margin stays at 5 ps and the target's failure on the released layout is listed in the run
+record "Release 1.3", since each rise of the margin makes a new layout whose sample can move the figure again.
+
 Failures seen
 -------------
 
@@ -199,5 +234,5 @@ What was not checked
 - The margin covers the flow's reading against sign-off's only. ``flow/eco.tcl`` counts 8 ps for each BUFx2 it
   adds and routes the touched nets after its timing, and whether each buffer gives that much at FF on the routed
   layout is not part of this measurement.
-- The figures come from one layout. Release 1.3's routed layout must be measured again with ``make
-  hold-correlation`` before its margin is trusted.
+- The derivation rule takes the largest difference under 30 ps. On release 1.3's released layout it gives 6 ps
+  against the flow's 5 ps, and the target fails there (section Release 1.3's layouts).
