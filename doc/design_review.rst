@@ -271,7 +271,7 @@ changed.
      - serious
      - A power estimate in the flow session, with the workload's activity and the baseline's groups, calibrated
        once on release 1.2's final layout.
-     - run record "Power estimate in the flow session": 1.0% above the baseline on the standard cells
+     - run record "Power estimate in the layout session": 1.0% above the baseline on the standard cells
    * - P3
      - The port budgets count from the ``mem_clk`` register nearest the mean. Clocking the 257 stage-1 flops A
        earlier moves the mean by A/2, so either stage 1 gains little or ``cap_in`` hold counts from a register 12 ps

@@ -1004,7 +1004,7 @@ buffers 0.81 mW and the leakage 0.80 mW, 0.63 mW of it in SLVT cells (record "Po
 Changes are judged at the tree, global routing or the routed design with a power estimate in the flow's own
 session (``make power-estimate``). It reads the workload's activity from release 1.2's sign-off power run, sorts the
 cells into the baseline's groups, and on release 1.2's final layout it reads 1.0% above the baseline on the
-standard cells (run record "Power estimate in the flow session").
+standard cells (run record "Power estimate in the layout session").
 
 Outline
 -------
@@ -1050,9 +1050,9 @@ Causes and fixes
      - After routing, SLVT cells go to RVT or LVT where every setup path through them keeps 25 ps at SS in the
        flow's timing (``VT_SETUP_MARGIN``), the 20 ps setup margin plus 5 ps for the difference to sign-off. Lane
        delay cells, capture branches, port buffers and the clock trees are left out by name and by trace (run
-       record "Vt recovery on the routed design"). The core and memory trees, whose insertion has room, take LVT
-       buffers and gates by their own step, with insertion and skew measured. The receive trees stay SLVT to keep
-       under 150 ps.
+       record "Vt recovery on the routed layout of release 1.2"). The core and memory trees, whose insertion has
+       room, take LVT buffers and gates by their own step, with insertion and skew measured. The receive trees stay
+       SLVT to keep under 150 ps.
    * - flop and logic sizing
      - Setup repair after the tree sized all cells together for slack and area, and took flops and logic on paths
        that met to larger cells (152 flops at x4).

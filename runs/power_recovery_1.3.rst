@@ -3,7 +3,7 @@ Power recovery of release 1.3
 
 Release 1.3 lowers the standard-cell power of release 1.2 by layout work alone. This record gives the estimate of
 each class from the before figures, the trials that decided the flow, each judged with the flow's power estimate
-(``make power-estimate ESTIMATE_STAGE=final``, run record "Power estimate in the flow session") and the flow's
+(``make power-estimate ESTIMATE_STAGE=final``, run record "Power estimate in the layout session") and the flow's
 timing, and the sign-off figures of the layout that was kept. The release run itself is the run record "Release
 1.3".
 
@@ -72,8 +72,8 @@ Hold margin. With the margin of 4 ps that the correlation on release 1.2 gave, t
 305 pins. Sign-off read hold +3.5 ps at FF on that layout, and ``make hold-correlation`` on it derived 5 ps (largest
 difference 2.72 ps at ``u_overlap.u_ram.u_macro/ren_in``, standard deviation 0.65 ps), so the margin went to 5 ps.
 
-Vt and sizing. The Vt recovery on the routed design (run record "Vt recovery on the routed design") swapped 2,751
-cells on the first trial that had it. Two trials then ran side by side in clones of the same commit:
+Vt and sizing. The Vt recovery on the routed design (run record "Vt recovery on the routed layout of release 1.2")
+swapped 2,751 cells on the first trial that had it. Two trials then ran side by side in clones of the same commit:
 
 ======================================  ==========  =======  ==========  ======  ======
 Trial                                   Estimate    Change   Leakage     x4      Setup
@@ -89,8 +89,8 @@ both, without cell moves in the repair  24.143      -7.8%     0.465      131    
 
 Setup is the flow's routed figure at SS, which read about 5 ps below sign-off on these layouts. The LVT trees took
 the ``core_clk`` mean from 237.6 to 265.9 ps at SS after the tree, still far under 350 ps, and the memory tree
-reaches its 300 ps with the same three pad buffers. In the repair after the tree, ``-few_cells`` limits the changes to failing paths.
-Without it the repair resized 12,743 cells (2,131 up, 537 down), most of them on paths that met.
+reaches its 300 ps with the same three pad buffers. In the repair after the tree, ``-few_cells`` limits the changes
+to failing paths. Without it the repair resized 12,743 cells (2,131 up, 537 down), most of them on paths that met.
 
 Model check. The hand-off views of the layout with both changes failed ``make check-model`` on one row::
 
