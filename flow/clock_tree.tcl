@@ -286,10 +286,10 @@ source $::env(FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
 
 # setup repair on the tree's own latencies, in both modes
-# Hold is repaired once, on the routed design's extracted parasitics (eco.tcl). The repair changes only the
-# cells of failing paths: left to size all cells together, it took flops and logic up to larger cells
-# on paths that met, 152 flops to x4 among them.
-repair_timing_helper -setup -few_cells -skip_cell_moves
+# Hold is repaired once, on the routed design's extracted parasitics (eco.tcl). CTS_REPAIR_ARGS keeps the
+# repair to the cells of failing paths: left to size all cells together, it took flops and logic up to
+# larger cells on paths that met, 152 flops to x4 among them.
+repair_timing_helper -setup {*}$::env(CTS_REPAIR_ARGS)
 detailed_placement
 estimate_parasitics -placement
 report_tns

@@ -89,8 +89,9 @@ both, without cell moves in the repair  24.143      -7.8%     0.465      131    
 
 Setup is the flow's routed figure at SS, which read about 5 ps below sign-off on these layouts. The LVT trees took
 the ``core_clk`` mean from 237.6 to 265.9 ps at SS after the tree, still far under 350 ps, and the memory tree
-reaches its 300 ps with the same three pad buffers. In the repair after the tree, ``-few_cells`` limits the changes
-to failing paths. Without it the repair resized 12,743 cells (2,131 up, 537 down), most of them on paths that met.
+reaches its 300 ps with the same three pad buffers. The repair after the tree is kept to the cells of failing paths
+by the router's own option (``CTS_REPAIR_OPTIONS`` in the tool layer). Without it the repair resized 12,743 cells
+(2,131 up, 537 down), most of them on paths that met.
 
 Model check. The hand-off views of the layout with both changes failed ``make check-model`` on one row::
 
@@ -98,10 +99,10 @@ Model check. The hand-off views of the layout with both changes failed ``make ch
   models func shift: FAIL, 1 misses
 
 The flat path ends at ``scan_chain2_out_buffer``, which the repair had moved from its place beside the pin (180.8,
-2.2 um) to (161.0, 11.3 um) while it took cells off the supply rails that sag most (``[INFO RSZ-9496] Moved 143
-cells``). The port net then carried 5.6 fF, and the view's table between 5.76 and 11.52 fF came out 2.1 ps faster
-than the flat path. With ``-skip_cell_moves`` the buffer stays beside its pin and the row reads +1.1 ps, and every
-own check passed on that layout, which is the one kept.
+2.2 um) to (161.0, 11.3 um) while it took 143 cells off the supply rails that sag most. The port net then carried
+5.6 fF, and the view's table between 5.76 and 11.52 fF came out 2.1 ps faster than the flat path. With the repair's
+cell moves turned off the buffer stays beside its pin and the row reads +1.1 ps, and every own check passed on that
+layout, which is the one kept.
 
 The kept layout
 ---------------
