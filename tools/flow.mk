@@ -90,18 +90,22 @@ $(FLOW_PLACED_DEF): $(STAMPS)/place
 # typical corner under 60 ps.
 CTS_OPTIONS := -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL \
   -max_skew 30 -max_sink_slew 70
+# The setup repair after the tree changes only the cells of failing paths and moves no cell: sized all
+# together it took cells up on paths that met, and its moves off sagging rails took a kept port buffer
+# away from its pin.
+CTS_REPAIR_OPTIONS := -few_cells -skip_cell_moves
 CTS_SCRIPTS := flow/lanes.tcl flow/clock_prep.tcl flow/clock_tree.tcl flow/lane_balance.tcl flow/scan_reorder.tcl \
   flow/modes.tcl
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(STAMPS)/cts: $(FLOW_PLACED_DEF) FORCE
-	+@$(STAMP) $@ --target $(FLOW_RESULTS)/4_cts.odb --text "$(LAYOUT_SETTINGS) $(CTS_OPTIONS)" \
+	+@$(STAMP) $@ --target $(FLOW_RESULTS)/4_cts.odb --text "$(LAYOUT_SETTINGS) $(CTS_OPTIONS) $(CTS_REPAIR_OPTIONS)" \
 	  $(FLOW_PLACED_DEF) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(CTS_SCRIPTS) \
 	  constraints/func.sdc constraints/shift.sdc flow/config.mk
 
 $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts
-	/usr/bin/time -f "clock tree: %e s, %M kB" $(ORFS) CTS_ARGS="$(CTS_OPTIONS)" do-cts
+	/usr/bin/time -f "clock tree: %e s, %M kB" $(ORFS) CTS_ARGS="$(CTS_OPTIONS)" CTS_REPAIR_ARGS="$(CTS_REPAIR_OPTIONS)" do-cts
 
 # global and detailed routing
 ROUTE_SCRIPTS := flow/route_prep.tcl flow/modes.tcl
