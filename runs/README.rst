@@ -361,7 +361,7 @@ whose record gave the area another way shows "not kept".
      - n/a
      - not run
      - unchanged
-     - `Vt recovery <vt_recovery.rst>`_
+     - `Vt recovery on the routed layout of release 1.2 <vt_recovery.rst>`_
    * - power-estimate
      - 5d8287f
      - release 1.2's layout, sign-off power group on the streaming window, baseline, and the power estimate at
@@ -373,6 +373,17 @@ whose record gave the area another way shows "not kept".
      - n/a
      - 8,921
      - `Power estimate in the layout session <power_estimate.rst>`_
+   * - power-recovery-1.3
+     - e6556a8
+     - whole flows with the hold fixes, Vt recovery, LVT core and memory trees and the setup repair on failing paths,
+       then sign-off placement, slack, routing and power on the kept layout
+     - +28.3
+     - 0
+     - +5.1
+     - 30 edges
+     - not run
+     - 8,651
+     - `Power recovery of release 1.3 <power_recovery_1.3.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
