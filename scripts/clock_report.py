@@ -137,6 +137,9 @@ def judge(sessions, corner):
                 judge.at_most("core_clk insertion at SRAM clock pins",
                               max(sinks.macros.values()) if sinks.macros else None, 350, slow_only=True)
                 judge.at_most("core_clk skew at registers", high - low, 80, slow_only=True)
+                every = list(values) + list(sinks.macros.values())
+                judge.at_most("core_clk skew at registers and SRAM clock pins", max(every) - min(every), 80,
+                              slow_only=True)
                 judge.at_most("core_clk out_* registers from the mean", band(sinks, "out_port")[0], BAND_PS)
             elif clock == "mem_clk":
                 judge.at_least("mem_clk insertion at registers, earliest", low, 260, slow_only=True)
@@ -157,9 +160,10 @@ def judge(sessions, corner):
         f"Clock trees at {corner}: {first['design']}, parasitics {first['parasitics']}",
         "",
         "Arrival runs from the ideal edge at the clock's pin to each sink, midway between the early and late",
-        "derated figures. Skew is the latest less the earliest register. The band is the largest distance of a",
-        "group's registers from the mean arrival of all registers of their clock. All times in ps. The insertion",
-        "and skew targets hold at SS, and the band at SS and FF.",
+        "derated figures. Skew is the latest less the earliest register, and core_clk's is also taken with its SRAM",
+        "clock pins. The band is the largest distance of a group's registers from the mean arrival of all",
+        "registers of their clock. All times in ps. The insertion and skew targets hold at SS, and the band at SS",
+        "and FF.",
         "",
         f"{'mode':6} {'clock':9} {'sinks':22} {'count':>6} {'min':>8} {'mean':>8} {'max':>8} {'skew':>7} "
         f"{'late max':>9} {'band':>6}",

@@ -95,6 +95,15 @@ class ClockReport(unittest.TestCase):
         func = self.move(func, "u_core.reg[3]/CLK", 320)
         self.assert_missed(func, shift, r"core_clk skew at registers\s+90\.0 ps\s+at most 80 ps\s+MISS")
 
+    def test_core_skew_with_sram_pins(self):
+        # an SRAM clocked 95 ps before the latest SRAM pin and 90 ps before the latest register
+        func, shift = sound_raw("SS")
+        func = self.move(func, "u_ram[1].u_macro/clk", 160)
+        code, output = self.judge(func, shift)
+        self.assertRegex(output, r"core_clk skew at registers\s+20\.0 ps\s+at most 80 ps\s+pass")
+        self.assert_missed(func, shift,
+                           r"core_clk skew at registers and SRAM clock pins\s+95\.0 ps\s+at most 80 ps\s+MISS")
+
     def test_core_insertion(self):
         func, shift = sound_raw("SS")
         func = self.move(func, "u_core.reg[7]/CLK", 360)
