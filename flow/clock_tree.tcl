@@ -159,7 +159,8 @@ estimate_parasitics -placement
 # Every SRAM input has 50 ps of hold at every corner, and on the leaf's parent its clock came 14 to 25 ps after
 # the registers that drive it, which cost three or four hold buffers an input. Each SRAM's clock buffer moves
 # up the tree, one buffer at a time, until its inputs keep SRAM_HOLD_TARGET without hold buffers, as long as
-# they and the read data keep the setup margin.
+# they and the read data keep the setup margin and its clock leads the latest register by no more than
+# SRAM_CLOCK_LEAD at SS, so that the core_clk skew with the SRAM pins counted stays under 80 ps.
 proc sram_slack {sram direction property} {
   set worst ""
   foreach iterm [$sram getITerms] {
@@ -174,42 +175,62 @@ proc sram_slack {sram direction property} {
   return $worst
 }
 
+# The SRAM's buffer on a tree net: on its own first net directly, higher up through a feeder beside the tree
+# buffer, so that the upper net carries no long stub, which slowed the registers under it by some 60 ps at SS.
+proc sram_tap {input net feeder first} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$feeder ne ""} {
+    set feed_net [$input getNet]
+    $input disconnect
+    odb::dbInst_destroy $feeder
+    odb::dbNet_destroy $feed_net
+  } else {
+    $input disconnect
+  }
+  $input connect $net
+  if {$net eq $first} {
+    return ""
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta::db_to_sta_pin $input] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_feed -net_name sram_feed]
+}
+
+proc sram_clock {pins scene} {
+  tcl::mathfunc::min {*}[lmap iterm $pins { clock_latency $iterm core_clk $scene }]
+}
+
 set sram_target $::env(SRAM_HOLD_TARGET)
+set sram_lead $::env(SRAM_CLOCK_LEAD)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
+set core_latest [tcl::mathfunc::max {*}[dict values [clock_sinks core_clk $slow]]]
 dict for {sram buffer} $sram_buffers {
+  set pins [dict get $srams $sram]
   set input [$buffer findITerm A]
-  set tap [$input getNet]
+  set first [$input getNet]
+  set taps [list $first]
   set feeder ""
-  set levels 0
   while {[sram_slack $sram input slack_min] < $sram_target} {
+    set tap [lindex $taps end]
     set driver [[$tap getFirstOutput] getInst]
     if {![string match BUF* [[$driver getMaster] getName]]} break
     set upper [[$driver findITerm A] getNet]
     if {$upper eq "NULL" || ![string match BUF* [[[[$upper getFirstOutput] getInst] getMaster] getName]]} break
-
-    # A feeder beside the tree buffer drives the way to the SRAM's own buffer, so that the upper net carries
-    # no long stub, which slowed the registers under it by some 60 ps at SS.
-    if {$feeder ne ""} {
-      set feed_net [$input getNet]
-      $input disconnect
-      odb::dbInst_destroy $feeder
-      odb::dbNet_destroy $feed_net
-    } else {
-      $input disconnect
-    }
-    set tap $upper
-    $input connect $tap
-    lassign [[[$tap getFirstOutput] getInst] getLocation] x y
-    set feeder [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta::db_to_sta_pin $input] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_feed -net_name sram_feed]]
+    set feeder [sram_tap $input $upper $feeder $first]
     estimate_parasitics -placement
-    incr levels
+    if {$core_latest - [sram_clock $pins $slow] > $sram_lead} {
+      set feeder [sram_tap $input $tap $feeder $first]
+      estimate_parasitics -placement
+      break
+    }
+    lappend taps $upper
     if {[sram_slack $sram input slack_max] < $setup_margin || [sram_slack $sram output slack_max] < $setup_margin} {
-      utl::error FLW 957 "clock_tree: [$sram getName] misses the setup margin with its clock $levels buffers up the tree"
+      utl::error FLW 957 "clock_tree: [$sram getName] misses the setup margin with its clock [llength $taps] buffers up the tree"
     }
   }
-  utl::info FLW 955 [format "clock_tree: %s clocked %d buffers above its leaf's parent, hold %+.1f, setup %+.1f ps at its inputs" \
-    [$sram getName] $levels [sram_slack $sram input slack_min] [sram_slack $sram input slack_max]]
+  utl::info FLW 955 [format "clock_tree: %s clocked %d buffers above its leaf's parent, %.1f ps before the latest register at SS,\
+    hold %+.1f, setup %+.1f ps at its inputs" [$sram getName] [expr {[llength $taps] - 1}] \
+    [expr {$core_latest - [sram_clock $pins $slow]}] [sram_slack $sram input slack_min] [sram_slack $sram input slack_max]]
 }
 
 # scan clock into the receive trees

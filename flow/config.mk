@@ -71,8 +71,11 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 # Hold is repaired once, on the routed design (ECO_HOLD_MARGIN); the margin below keeps the repairs after the
 # tree and at global routing to setup, since none of their hold misses comes near it.
 export HOLD_SLACK_MARGIN = -1000
-# hold slack that each SRAM's inputs keep at FF, before any hold buffer, when its clock is taken up the tree
+# hold slack that each SRAM's inputs keep at FF, before any hold buffer, when its clock is taken up the tree, and
+# the most by which an SRAM clock may lead the latest core_clk register at SS on the tree step's estimate: the
+# 80 ps skew target less 20 ps for routing
 export SRAM_HOLD_TARGET = 15
+export SRAM_CLOCK_LEAD = 60
 export SETUP_SLACK_MARGIN = 20
 
 # routing
