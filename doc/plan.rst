@@ -1028,10 +1028,12 @@ Causes and fixes
      - Every SRAM input has 50 ps of hold at every corner, and the SRAM clock pins arrived 14 to 25 ps after the
        registers that drive them.
      - Each SRAM's clock buffer is fed from higher in the ``core_clk`` tree, one tree level at a time, until its
-       inputs keep 15 ps of hold at FF on the tree step's estimate (``SRAM_HOLD_TARGET``). A feeder next to the tree
-       buffer drives the way to the SRAM, because a long stub on an upper tree net slowed every register under it
-       by up to 65 ps at SS. The SRAM setup paths have at least 280 ps at SS and the read data 290 ps, so the
-       advance costs them nothing that matters.
+       inputs keep 15 ps of hold at FF on the tree step's estimate (``SRAM_HOLD_TARGET``), as long as its clock leads
+       the latest register by at most 60 ps at SS (``SRAM_CLOCK_LEAD``), which keeps the ``core_clk`` skew with the
+       SRAM pins counted under 80 ps with 20 ps to spare for routing. A feeder next to the tree buffer drives the
+       way to the SRAM, because a long stub on an upper tree net slowed every register under it by up to 65 ps at
+       SS. The SRAM setup paths have at least 280 ps at SS and the read data 290 ps, so the advance costs them
+       nothing that matters. The routed repair gives the few inputs that the lead leaves short their buffers.
    * - hold buffers at ``cap_in_*`` (1,066)
      - The input delay of 0 ps counts from the reference register, and the stage-1 flops' late arrival lies 28 ps
        behind it with no common path.

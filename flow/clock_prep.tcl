@@ -33,6 +33,7 @@ proc microns {place} {
 # there. The tree builder would buffer each of the mux's two clock pins on its own, so the nets up to
 # the mux are kept as they are and the trees start at the mux output.
 set fast_mux [$db findMaster OA222x2_ASAP7_75t_SL]
+set muxes {}
 foreach port {core_clk mem_clk rxa_clk rxb_clk} {
   set bterm [$block findBTerm $port]
   set mux [lsort -unique [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]]
@@ -50,6 +51,35 @@ foreach port {core_clk mem_clk rxa_clk rxb_clk} {
     }
   }
   $mux setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+  lappend muxes $mux
+}
+
+# mux selects
+# The muxes' select is constant under case analysis in both modes, so no repair sees its slew, and with the
+# muxes amid their loads one INVx1 drove all four across the die (0.50 ns at SS against the 0.32 ns limit).
+# A strong buffer at the driver and one beside each mux take the shared select nets.
+set selects {}
+foreach mux $muxes {
+  foreach iterm [$mux getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getBTerms]]} continue
+    dict lappend selects $net $iterm
+  }
+}
+dict for {net pins} $selects {
+  if {[llength $pins] < 2} continue
+  set kept {}
+  lappend kept [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [sta::db_to_sta_net $net] \
+    -location [microns [[[$net getFirstOutput] getInst] getLocation]] -buffer_name mux_select -net_name mux_select]
+  foreach iterm $pins {
+    lappend kept [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [sta::db_to_sta_pin $iterm] \
+      -location [microns [[$iterm getInst] getLocation]] -buffer_name mux_select -net_name mux_select]
+  }
+  foreach buffer $kept {
+    set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
+  }
+  utl::info FLW 945 "clock_prep: select [$net getName] of [llength $pins] clock muxes buffered"
 }
 foreach port {core_clk mem_clk rxa_clk rxb_clk scan_clk} {
   set bterm [$block findBTerm $port]
