@@ -104,6 +104,25 @@ The flat path ends at ``scan_chain2_out_buffer``, which the repair had moved fro
 cell moves turned off the buffer stays beside its pin and the row reads +1.1 ps, and every own check passed on that
 layout, which is the one kept.
 
+SRAM lead. On that layout (commit e6556a8) the SRAM clock pins arrived from 176.1 ps at SS and the latest register
+at 272.1 ps, so the ``core_clk`` skew with the SRAM pins counted was 96.0 ps against its 80 ps target, which the clock
+check had judged on the registers alone (32.5 ps). The check now judges both, and the climb stops before a level
+that would take an SRAM clock more than 60 ps ahead of the latest register at SS on the tree step's estimate
+(``SRAM_CLOCK_LEAD``). Two to three levels stay, 22 hold buffers come back at 21 SRAM inputs, and the skew with the
+SRAM pins falls under 80 ps (run record "Release 1.3").
+
+Clock-mux selects. A sign-off run with the electrical group on the next layout failed::
+
+  FAIL  electrical   11 of 13 items passed, 138 s
+        fail slew/func/SS: 5 pins over; worst _054285_/A1 0.4957 ns (at most 0.32), _054985_/A1 0.4953 ns (at most 0.32)
+
+One INVx1 drove the select pins of all four root muxes across the die. The muxes are moved amid their loads before
+the tree, and the select is constant under case analysis in both modes, so no repair of the flow sees its slew and
+the flow's own limit reports showed none. In release 1.2 the setup repair after the tree had buffered that net
+while it sized every cell together, and kept to failing paths it no longer does. ``flow/clock_prep.tcl`` now
+buffers each select net that two or more muxes share, with a BUFx6f at its driver and a BUFx2 beside each mux,
+and keeps the buffers from later repairs. The electrical group then passed (13 of 13).
+
 The kept layout
 ---------------
 
