@@ -13,6 +13,24 @@ each names the commit whose layout it describes. After a layout is rebuilt, ``ma
 ``make check-clocks CORNER=FF`` are run and then ``make integration-tables``, which fails rather than write a table
 from a missing or stale input.
 
+Release 1.3
+===========
+
+Release 1.3 is a new layout of release 1.2's sources that draws less power. For the chip:
+
+- The outline, the pins, their order and the supply pins are unchanged, and the LEF is byte for byte release 1.0's
+  (``make check-lef``). The die and core are now fixed inputs of the floorplan, so a later netlist keeps them.
+- The function and the register map are release 1.2's. The routed netlist is proved equal to release 1.2's routed
+  netlist with scan held off (run record "Release 1.3").
+- Placement, clock trees and routing are new, so the timing views, netlist, SPEF, SDC and the per-lane report must
+  replace 1.2's. The ``core_clk`` tree is in LVT and about 25 ps later at SS (latest register 264.9 ps against
+  227.8 ps), and its SRAM clock pins now come before the registers (197.5 to 229.0 ps). Port budgets count from each
+  clock's mean arrival, so the chip's side of every interface is unchanged. The ``mem_clk`` insertion stays at 300
+  ps +/- 40 ps and the forwarded clocks under 150 ps.
+- On the streaming window of the workload the block draws 40.15 mW at SS, 2.12 mW less than release 1.2 on the same
+  window, all of it in the standard cells (Power, below).
+- The scan chains are stitched anew by location, still 16 with 944 shift cycles.
+
 Release 1.2
 ===========
 
@@ -280,18 +298,20 @@ south in pairs, over M8 straps that run east to west at the same pitch.
    :end-before: .. end supply
 
 The specification holds static IR drop within 3% per rail at SS, 18.9 mV at 0.63 V. In a hierarchy the levels share
-that limit, because their drops add. The block's own drop, from its M9 pins to its cells and SRAMs, was 1.51% (9.5 mV) on VDD
-and 1.74% (11.0 mV) on VSS in the release 1.2 sign-off (run record "Release 1.2", commit 84a0d3a), as in releases 1.0
-and 1.1. That leaves the chip 1.26% (7.9 mV) per rail from its supply to the block's pins, at the same activity and
-corner. The block drew 31.0 mW at SS on the workload in that run, about 49 mA at 0.63 V, of which the ten SRAMs were
-16.3 mW. The
-SRAM figures rest on their Liberty views and the specified 1.5 mW each, so the block's power and drop are estimates.
+that limit, because their drops add. The block's own drop, from its M9 pins to its cells and SRAMs, was 1.54% (9.7
+mV) on VDD and 1.77% (11.2 mV) on VSS in the release 1.3 sign-off (run record "Release 1.3"), with the activity of the
+workload's streaming window, where blocks flow without pause. That leaves the chip 1.23% (7.7 mV) per rail from its
+supply to the block's pins, at the same activity and corner. The block drew 40.15 mW at SS on that window, about 64
+mA at 0.63 V, of which the ten SRAMs were 16.35 mW and the standard cells 23.80 mW (release 1.2 on the same window:
+42.27 mW and 25.92 mW). The SRAM figures rest on their Liberty views and the specified 1.5 mW each, so the block's
+power and drop are estimates. Over the whole workload, which streams for about a third of its run, release 1.2 drew
+31.0 mW.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds every view from the routed database into ``build/handoff/``. Each view can also be built
-alone by its path. Release 1.0's and 1.1's views are built from their own commits (README, section How to build).
+alone by its path. Release 1.0's to 1.2's layouts are built from their own commits (README, section How to build).
 
 .. list-table::
    :header-rows: 1
@@ -329,11 +349,11 @@ alone by its path. Release 1.0's and 1.1's views are built from their own commit
      - per-lane data-to-clock arrival at the capture flops, at SS and FF
      - ``make build/handoff/fde_slice_lanes.txt``
 
-``make check-model`` compares each view with the flat routed block, port group by port group, and in the release 1.2
-run (run record "Release 1.2") every one of the 80 rows agreed within 2 ps, the largest difference being 1.7 ps (the
-model pessimistic). Hold agrees within 0.1 ps either way. Setup stays up to 1.5 ps optimistic from the receive lanes
-at SS (0.7 ps at FF) and up to 1.4 ps to the outputs (``cap_out`` in shift mode), so the chip keeps 1.5 ps of setup
-margin at the block's inputs and outputs when it times from the views.
+``make check-model`` compares each view with the flat routed block, port group by port group, and in the release 1.3
+run (run record "Release 1.3") every one of the 80 rows agreed within 2 ps, the largest difference being 1.7 ps (the
+model pessimistic, ``reg_in`` setup at FF). Hold agrees within 0.8 ps, and within 0.1 ps on the optimistic side.
+Setup stays up to 1.5 ps optimistic from the receive lanes at SS and up to 1.4 ps to the outputs (``cap_out`` in
+shift mode), so the chip keeps 1.5 ps of setup margin at the block's inputs and outputs when it times from the views.
 
 The Liberty views model the block from its ports and leave out the paths inside it. The chip reads each late view
 with ``read_liberty -max`` and its early view with ``read_liberty -min``, and sets a derate of 1.0 on the block's
@@ -344,4 +364,4 @@ the netlist and the SPEF instead. At each release the per-lane report is committ
 named by the commit of the layout it measures. For release 1.0 it is `runs/lanes_ec576a1.txt
 <../runs/lanes_ec576a1.txt>`_ and for release 1.1 `runs/lanes_dd58a86.txt <../runs/lanes_dd58a86.txt>`_, which give
 every lane's data-to-clock arrival at SS and FF. The ECO does not touch the receive lanes, and those two reports agree.
-Release 1.2's lanes are routed anew, and its report is named under Release 1.2 in the README.
+Release 1.2's and 1.3's lanes are routed anew, and their reports are named in their run records.

@@ -1063,9 +1063,11 @@ Causes and fixes
 Estimates and goal
 ------------------
 
-Each class was estimated from the before figures on the window, and then taken to the layout one at a time with the
-flow's estimate. The goal in ``signoff/fde_slice.toml`` is standard-cell power on the window at least 7% below
-release 1.2's (24.11 mW), with the total at most 40.46 mW, because the estimates add up to about 8%. Cell area
+Each class is estimated from the before figures on the window: the hold buffers at the goals' counts 0.48 mW, half
+of the SLVT leakage outside the clock and lane cells 0.19 mW, the core and memory trees in LVT 1.00 mW from the
+Liberty's internal energy of LVT against SLVT buffers, and the x4 flops taken to x1 0.14 mW. Together that is 1.81
+mW, 7.0% of 25.92 mW, so the goal in ``signoff/fde_slice.toml`` is standard-cell power on the window at most 24.10
+mW, 7% below release 1.2's, with the total at most 40.46 mW (run record "Power recovery of release 1.3"). Cell area
 stays at or under release 1.2's 8,920.7 um2.
 
 Flops without a clock gate
