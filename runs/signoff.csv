@@ -13,6 +13,7 @@ fde_slice,max_delays_ns,5.222
 fde_slice,period_ns,1
 fde_slice,power_mw,40.15
 fde_slice,setup_slack_ns,0.028323
+fde_slice,standard_cell_power_mw,23.8001
 fde_slice,synth_cells,48924
 fde_slice,timed_endpoints,47738
 fde_slice,wire_length_um,275920
