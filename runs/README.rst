@@ -384,6 +384,16 @@ whose record gave the area another way shows "not kept".
      - not run
      - 8,651
      - `Power recovery of release 1.3 <power_recovery_1.3.rst>`_
+   * - release-1.3
+     - e453799
+     - whole release run with ``--release`` on a fresh clone, releases 1.0 to 1.2 rebuilt
+     - +28.3
+     - 0
+     - +4.1
+     - 34 edges
+     - 0
+     - 8,641
+     - `Release 1.3 <release_1.3.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off

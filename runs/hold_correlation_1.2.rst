@@ -170,7 +170,7 @@ differences of -1.6 to +0.5 ps.
 Release 1.3's layouts
 ---------------------
 
-The same target was run on two layouts of release 1.3, with the flow's timing of the final database
+The same target was run on three layouts of release 1.3, with the flow's timing of the final database
 (``CORRELATION_FLOW=build/flow/timing/final``, one mode and corner a session on the flow's own extraction of the
 final layout, so that the repair's buffers are on both sides) and a sign-off slack run on each:
 
@@ -180,27 +180,26 @@ Layout                                 Margin     Ends       Largest      Std un
 =====================================  =========  =========  ===========  ==========  =======  ===========
 release 1.2                            10 ps      12,958     2.70 ps      0.47 ps     4 ps     +13.9 ps
 release 1.3 trial, 4 ps margin         4 ps       13,135     2.72 ps      0.65 ps     5 ps     +3.5 ps
-release 1.3 as released                5 ps       13,080     3.74 ps      0.70 ps     6 ps     +5.1 ps
+release 1.3 trial at e6556a8           5 ps       13,080     3.74 ps      0.70 ps     6 ps     +5.1 ps
+release 1.3 as released (e453799)      5 ps       13,300     2.99 ps      0.77 ps     5 ps     +4.1 ps
 =====================================  =========  =========  ===========  ==========  =======  ===========
 
 The trial with 4 ps failed the target (``derived margin 5 ps over the flow's 4 ps``), and the margin went to 5 ps.
-The released layout fails it again (``derived margin 6 ps over the flow's 5 ps``). Its largest difference sits at
-``u_ifft.group[3].u_bf2i.ram_line.u_line.u_ram.u_macro/wdata_in[43]``, 29.7 ps in the flow and 25.9 ps at sign-off,
-and on both 1.3 layouts the largest differences lie at SRAM inputs with 20 ps or more of slack. Nearer the margin
-the differences are smaller (func at FF, flow minus sign-off):
+The next trial failed it again (``derived margin 6 ps over the flow's 5 ps``), with its largest difference at
+``u_ifft.group[3].u_bf2i.ram_line.u_line.u_ram.u_macro/wdata_in[43]``, 29.7 ps in the flow and 25.9 ps at sign-off.
+The margin stayed at 5 ps, because each rise makes a new layout whose sample can move the figure again, and on the
+released layout the target passes (``hold correlation: PASS, 93958 pairs in 4 mode and corner sets, margin 5 ps``).
+On every 1.3 layout the largest differences lie at SRAM inputs with 20 ps or more of slack, and they are smaller
+nearer the margin (func at FF, flow minus sign-off):
 
-==================  ======  ==========
-Flow slack under    Ends    Largest
-==================  ======  ==========
-10 ps               112     1.55 ps
-15 ps               450     1.79 ps
-20 ps               1,382   2.59 ps
-30 ps               13,080  3.74 ps
-==================  ======  ==========
-
-Every pin that the repair brought to its margin is in the first row, and sign-off's worst hold on the released
-layout is +5.1 ps. The margin stays at 5 ps and the target's failure on the released layout is listed in the run
-record "Release 1.3", since each rise of the margin makes a new layout whose sample can move the figure again.
+==================  ======================  ======================
+Flow slack under    e6556a8: ends, largest  e453799: ends, largest
+==================  ======================  ======================
+10 ps               112, 1.55 ps            191, 1.97 ps
+15 ps               450, 1.79 ps            625, 2.48 ps
+20 ps               1,382, 2.59 ps          1,418, 2.64 ps
+30 ps               13,080, 3.74 ps         13,300, 2.99 ps
+==================  ======================  ======================
 
 Failures seen
 -------------
@@ -234,5 +233,5 @@ What was not checked
 - The margin covers the flow's reading against sign-off's only. ``flow/eco.tcl`` counts 8 ps for each BUFx2 it
   adds and routes the touched nets after its timing, and whether each buffer gives that much at FF on the routed
   layout is not part of this measurement.
-- The derivation rule takes the largest difference under 30 ps. On release 1.3's released layout it gives 6 ps
-  against the flow's 5 ps, and the target fails there (section Release 1.3's layouts).
+- The derivation rule takes the largest difference under 30 ps, which moves from layout to layout. On one trial of
+  release 1.3 it gave 6 ps against the flow's 5 ps, and on the released layout 5 ps (section Release 1.3's layouts).

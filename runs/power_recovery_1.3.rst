@@ -126,50 +126,46 @@ and keeps the buffers from later repairs. The electrical group then passed (13 o
 The kept layout
 ---------------
 
-Commit e6556a8's flow gave the final DEF sha256 64154d2f9a3c..., which the record run and the release run read::
+Commit 562e52d's flow gave the final DEF sha256 ccc041766c68..., which the record run and the release run read::
 
-  signoff run signoff/fde_slice.toml --only placement,slack,routing,power --record --out build/signoff/rec13 -j 6
-  PASS  placement    4 of 4 items passed, 14 s
-  PASS  slack        36 of 36 items passed, 170 s
-  PASS  routing      6 of 6 items passed, 248 s
-  PASS  power        6 of 6 items passed, 417 s
-  figures: die_area_um2=22633 core_area_um2=21273 cell_area_um2=8651.3 wire_length_um=2.7525e+05 power_mw=40.213
-    period_ns=1 setup_slack_ns=0.028288 hold_slack_ns=0.005117
+  signoff run signoff/fde_slice.toml --only placement,slack,routing,power,clocks,ir,electrical,corners,parasitics,
+    grid,macros,antenna --record --out build/signoff/rec13 -j 7
+  figures: die_area_um2=22633 core_area_um2=21273 cell_area_um2=8640.8 wire_length_um=2.7592e+05 power_mw=40.15
+    period_ns=1 setup_slack_ns=0.028323 hold_slack_ns=0.004054
 
-``make recovery-baseline BASELINE_RELEASE=1.3 BASELINE_SIGNOFF=build/signoff/rec13`` sorted the 40.21 mW:
+``make recovery-baseline BASELINE_RELEASE=1.3 BASELINE_SIGNOFF=build/signoff/rec13`` sorted the 40.15 mW:
 
 ==============================  ========  ========  ========  ============
 mW on the window                1.2       1.3       Change    Estimate
 ==============================  ========  ========  ========  ============
-Clock network                   15.654    14.583    -1.071
-  tree buffers, inverters, mux  5.188     4.360     -0.828
-  clock gates                   0.352     0.256     -0.096
-  flop clock pins               10.115    9.967     -0.148
-Registers                       2.608     2.469     -0.139
-Combinational logic             6.811     6.629     -0.182
-Hold buffers                    0.808     0.140     -0.668    -0.48
+Clock network                   15.654    14.523    -1.131
+  tree buffers, inverters, mux  5.188     4.365     -0.823
+  clock gates                   0.352     0.255     -0.097
+  flop clock pins               10.115    9.903     -0.212
+Registers                       2.608     2.432     -0.176
+Combinational logic             6.811     6.657     -0.154
+Hold buffers                    0.808     0.147     -0.661    -0.48
 Lane delay and branch cells     0.040     0.041     +0.001
-Standard cells                  25.921    23.862    -2.059    -1.81
-  of it leakage                 0.803     0.466     -0.337    -0.19 (SLVT)
-SRAMs                           16.351    16.351    0
-Total                           42.272    40.213    -2.059
+Standard cells                  25.921    23.800    -2.121    -1.81
+  of it leakage                 0.803     0.468     -0.335    -0.19 (SLVT)
+SRAMs                           16.351    16.350    -0.001
+Total                           42.272    40.150    -2.122
 ==============================  ========  ========  ========  ============
 
-The standard cells draw 7.9% less than release 1.2's on the window, against the goal's 7%. The trees' LVT step is
-in the clock network's rows and took its estimate (1.00 mW) nearly in full: 0.83 mW in the tree, 0.10 mW in the gates
-and 0.16 mW of leakage. Sizing is spread over the registers, logic and flop clock pins (0.47 mW together, with the
+The standard cells draw 8.2% less than release 1.2's on the window, against the goal's 7%. The trees' LVT step is
+in the clock network's rows and took its estimate (1.00 mW) nearly in full: 0.82 mW in the tree, 0.10 mW in the gates
+and 0.16 mW of leakage. Sizing is spread over the registers, logic and flop clock pins (0.54 mW together, with the
 Vt swaps' share of internal power), more than its 0.14 mW estimate, because the repair on failing paths alone also
 left the logic smaller.
 
 What failed or went unchecked
 -----------------------------
 
-- ``make hold-correlation`` on the kept layout fails its own rule: the largest difference among endpoints under 30
-  ps is 3.74 ps, at an SRAM write-data pin with 29.7 ps of flow slack, and with two standard deviations (0.70 ps)
-  that gives 6 ps against the flow's 5 ps. Among the 112 endpoints under 10 ps in func at FF, which hold every pin
-  that the repair brought to its margin, the largest difference is 1.55 ps, and sign-off's worst hold is +5.1 ps. The
-  margin was not raised again, because each rise changes the layout that the next sample is drawn from, and the
-  rule's largest differences sit on pins 20 ps or more above the margin. The figure stays listed as a miss.
+- ``make hold-correlation`` failed its own rule on the layout of commit e6556a8: the largest difference among
+  endpoints under 30 ps was 3.74 ps, at an SRAM write-data pin with 29.7 ps of flow slack, and with two standard
+  deviations (0.70 ps) that gave 6 ps against the flow's 5 ps. The margin was not raised again, because each rise
+  changes the layout that the next sample is drawn from, and the rule's largest differences sat on pins 20 ps or
+  more above the margin. On the kept layout the target passes at 5 ps (2.99 ps and 2 x 0.77 ps).
 - The estimates of the classes are the rules in the table above. They were not each checked in a trial of their own
   before the flow changed; the trials judged the classes in the order given.
 - The power estimate and the sign-off power count no glitch power, and the SRAMs stand at their specified 1.5 mW.
