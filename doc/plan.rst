@@ -1038,7 +1038,7 @@ Causes and fixes
      - The input delay of 0 ps counts from the reference register, and the stage-1 flops' late arrival lies 28 ps
        behind it with no common path.
      - The kit's delay cells HB2 to HB4 (21, 30 and 41 ps at FF on a placed trial), one or two a pin, chosen at FF.
-       Setup at SS has about 160 ps to spare on these paths. The ``mem_clk`` tree is unchanged.
+       Setup at SS keeps about 480 ps on these paths. The ``mem_clk`` tree is unchanged.
    * - hold buffers at scan and internal D pins (1,321)
      - A 15 ps repair margin at the tree step and at global routing, on top of the 10 ps of the routed repair, and
        shift-mode paths from the short receive trees into the core tree.
