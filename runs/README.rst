@@ -394,6 +394,16 @@ whose record gave the area another way shows "not kept".
      - 0
      - 8,641
      - `Release 1.3 <release_1.3.rst>`_
+   * - drc-1.3
+     - e453799
+     - DRC, 30 seeds on release 1.3's layout besides the default draw, six of them chosen by probing 19 seeds
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `DRC windows of release 1.3 <drc_windows_1.3.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
