@@ -56,8 +56,8 @@ synthesis::
   verdict   EQUIVALENT (exit 0)
   compare points: total 47649, proved 47649, undecided 0, failed 0
 
-No point was left undecided. The register proof of the sign-off command against the RTL left 927 of 35,674 (release 1.2: 925) compare
-points to 20,000 random cycles.
+No point was left undecided. The register proof of the sign-off command against the RTL left 927 of 35,674 (release
+1.2: 925) compare points to 20,000 random cycles.
 
 Release 1.2 against release 1.3
 -------------------------------
@@ -172,9 +172,9 @@ Timing models, largest difference          1.7 ps              1.7 ps (model pes
 Signal wire                                275,936 um          275,920 um
 =========================================  ==================  ==================
 
-The per-lane report of this layout is ``lanes_e453799.txt``. Every lane window moved by 2.1 ps at most from release 1.2's,
-because the lane cells are left out of the Vt recovery by name and by trace, and the flow's lane step swapped 9 lane
-cells.
+The per-lane report of this layout is ``lanes_e453799.txt``. Every lane window moved by 2.1 ps at most from release
+1.2's, because the lane cells are left out of the Vt recovery by name and by trace, and the flow's lane step swapped
+9 lane cells.
 
 Mutants, faults and DRC
 -----------------------
@@ -190,8 +190,9 @@ lane, abstract, model) with the changed LEF for ``make check-lef``, now on relea
 0.2 pF on the ``mem_clk`` root still takes the LVT memory tree out of its band (``clocks SS: FAIL``).
 
 The release draw checked 49 of the die's 242 windows of the DRC deck with no violation, beside 28,920 markers in 14
-rules that stock blocks break too (release 1.2: 29,018 in 14). 30 draws of other seeds on the release layout, six of them
-chosen by probing this layout, checked the other 193 windows, all clean (run record "DRC windows of release 1.3").
+rules that stock blocks break too (release 1.2: 29,018 in 14). 30 draws of other seeds on the release layout, six of
+them chosen by probing this layout, checked the other 193 windows, all clean (run record "DRC windows of release
+1.3").
 
 New checks seen to fail
 -----------------------
