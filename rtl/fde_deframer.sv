@@ -1,7 +1,12 @@
 // Deframer: turns one band's receive words into frames of eight 10-bit samples.
-// While the record is armed it hunts for a rising edge of the frame lane. A frame that starts in the second UI
-// of a word is realigned by one UI, so that every frame covers five aligned words. Each frame's frame lane must
-// read 1111100000. Four good frames in a row give lock, and the first bad one drops it and restarts the hunt.
+// While the record is armed and the deframer hunts, it looks at every UI position for a frame start: a 0 to 1
+// transition of the frame lane followed by exactly five ones and five zeros, with the transition's UI 0 in a word
+// received while armed. A frame start is known when the frame's tenth UI arrives, so a frame found by the hunt
+// has completed and is the first of the four good frames that lock. From there the deframer follows frames of
+// 10 UI, realigned by one UI when they start on a falling edge, so that every frame covers five aligned words.
+// Each followed frame's frame lane must read 1111100000. The first bad one drops lock and restarts the hunt,
+// which still finds a frame that starts in the second UI of the word where the bad one ends. The frame count
+// counts every frame found or followed since the record was armed.
 module fde_deframer (
   input  logic        core_clk,
   input  logic        rst,
@@ -17,7 +22,6 @@ module fde_deframer (
 
   logic [8:0]  first_ui;
   logic [8:0]  second_ui;
-  logic        previous_frame_bit;
   logic [7:0]  previous_data;
   logic        hunting;
   logic        align;
@@ -25,9 +29,11 @@ module fde_deframer (
   logic [1:0]  good_frames;
   logic        frame_good;
   logic [15:0] frame_count;
+  logic [9:0]  frame_history;
+  logic [2:0]  armed_words;
 
-  logic        start_rising;
-  logic        start_falling;
+  logic        found_first;
+  logic        found_second;
   logic        use_align;
   logic        in_frame;
   logic [2:0]  word_phase;
@@ -38,18 +44,27 @@ module fde_deframer (
   logic        frame_good_next;
   logic        frame_end;
   logic        emit;
+  logic        frame_bad_end;
+  logic        found_after_bad;
+  logic [15:0] frame_count_one;
+  logic [15:0] frame_count_two;
 
   assign first_ui = word[17:9];
   assign second_ui = word[8:0];
 
-  // frame start and alignment
-  assign start_rising = hunting && !previous_frame_bit && first_ui[8];
-  assign start_falling = hunting && !first_ui[8] && second_ui[8];
+  // Frame starts. frame_history holds the frame lane's last ten UIs before this word, [0] the latest. A frame
+  // found at first_ui starts on a falling edge (UI 0 in the second UI of a word), one found at second_ui on a
+  // rising edge. armed_words counts the words received while armed, up to 5.
+  assign found_first = !frame_history[9] && (&frame_history[8:4]) && !(|frame_history[3:0]) && !first_ui[8]
+                       && armed_words == 3'd5;
+  assign found_second = !frame_history[8] && (&frame_history[7:3]) && !(|frame_history[2:0]) && !first_ui[8]
+                        && !second_ui[8] && armed_words >= 3'd4;
+
   assign use_align = !hunting && align;
-  assign in_frame = !hunting || start_rising;
+  assign in_frame = !hunting;
   assign word_phase = hunting ? 3'd0 : phase;
 
-  assign aligned_first = use_align ? {previous_frame_bit, previous_data} : first_ui;
+  assign aligned_first = use_align ? {frame_history[0], previous_data} : first_ui;
   assign aligned_second = use_align ? first_ui : second_ui;
 
   // frame lane check
@@ -66,11 +81,18 @@ module fde_deframer (
   assign frame_end = word_valid && in_frame && word_phase == 3'd4;
   assign emit = frame_end && locked && frame_good_next;
 
+  // A followed frame that ends bad in the first UI of a word leaves the word's second UI to the hunt.
+  assign frame_bad_end = frame_end && !frame_good_next;
+  assign found_after_bad = frame_bad_end && align && found_second;
+
+  assign frame_count_one = (frame_count == 16'hffff) ? 16'hffff : frame_count + 16'd1;
+  assign frame_count_two = (frame_count >= 16'hfffe) ? 16'hffff : frame_count + 16'd2;
+
   always_ff @(posedge core_clk) begin
     if (rst)
-      previous_frame_bit <= 1'b1;
+      frame_history <= '1;
     else if (word_valid)
-      previous_frame_bit <= second_ui[8];
+      frame_history <= {frame_history[7:0], first_ui[8], second_ui[8]};
   end
 
   // hunt, check and lock
@@ -83,28 +105,38 @@ module fde_deframer (
       locked <= 1'b0;
       frame_good <= 1'b0;
       frame_count <= 16'd0;
+      armed_words <= 3'd0;
     end else if (word_valid) begin
-      if (start_falling) begin
-        hunting <= 1'b0;
-        align <= 1'b1;
-        phase <= 3'd0;
-      end else if (in_frame) begin
-        hunting <= 1'b0;
-        if (start_rising)
-          align <= 1'b0;
+      if (armed_words != 3'd5)
+        armed_words <= armed_words + 3'd1;
+      if (hunting) begin
+        if (found_first || found_second) begin
+          hunting <= 1'b0;
+          align <= found_first;
+          phase <= 3'd0;
+          good_frames <= 2'd1;
+          frame_count <= frame_count_one;
+        end
+      end else begin
         frame_good <= frame_good_next;
         if (word_phase == 3'd4) begin
           phase <= 3'd0;
-          if (frame_count != 16'hffff)
-            frame_count <= frame_count + 16'd1;
-          if (!frame_good_next) begin
-            hunting <= 1'b1;
+          if (found_after_bad) begin
+            align <= 1'b0;
+            good_frames <= 2'd1;
             locked <= 1'b0;
-            good_frames <= 2'd0;
-          end else if (!locked) begin
-            good_frames <= good_frames + 2'd1;
-            if (good_frames == 2'd3)
-              locked <= 1'b1;
+            frame_count <= frame_count_two;
+          end else begin
+            frame_count <= frame_count_one;
+            if (!frame_good_next) begin
+              hunting <= 1'b1;
+              locked <= 1'b0;
+              good_frames <= 2'd0;
+            end else if (!locked) begin
+              good_frames <= good_frames + 2'd1;
+              if (good_frames == 2'd3)
+                locked <= 1'b1;
+            end
           end
         end else begin
           phase <= word_phase + 3'd1;

@@ -33,11 +33,16 @@ module fde_output
       next_position <= position + 8'd1;
   end
 
-  // scaling to 12 bits
+  // scaling to 12 bits, and the limit of the output range: the two values of out_sample that the word's limits
+  // map to. For W up to 12 the mapping is one to one, so the word is compared with its own limits. For W above 12
+  // the rounding and saturation map several words to each end, so the 12-bit sample is compared with 2047 and
+  // -2048.
   logic signed [11:0] sample;
+  logic               at_limit;
 
   if (W <= 12) begin : widen
     assign sample = 12'(in_re) <<< (12 - W);
+    assign at_limit = in_re[W-2:0] == {(W - 1){~in_re[W-1]}};
   end else begin : narrow
     logic signed [W:0]  rounded;
     logic signed [12:0] shifted;
@@ -45,6 +50,7 @@ module fde_output
     assign rounded = (W + 1)'(in_re) + (W + 1)'(2 ** (W - 13));
     assign shifted = 13'(rounded >>> (W - 12));
     assign sample = (shifted[12] == shifted[11]) ? shifted[11:0] : {shifted[12], {11{~shifted[12]}}};
+    assign at_limit = sample[10:0] == {11{~sample[11]}};
   end
 
   // outputs
@@ -64,12 +70,11 @@ module fde_output
   end
 
   // kept samples at the limit, and the first of each block
-  // The compare is on the word, whose limits map to exactly the output range's limits for W up to 12.
   logic limit_hit;
   logic block_head;
   logic block_clipped;
 
-  assign limit_hit = keep & (in_re[W-2:0] == {(W - 1){~in_re[W-1]}});
+  assign limit_hit = keep & at_limit;
   assign block_head = position == 8'(OVERLAP);
 
   always_ff @(posedge core_clk) begin
