@@ -160,10 +160,11 @@ Equalized output
 
 Output sample ``out[192n+m]`` (m = 0 to 191) of block n is the equalized stitch of both bands at record position
 ``192n+64+m``. With the calibration's 32-sample bulk delay it is centred on input sample ``192n+32+m``. With
-calibration and weights of unit magnitude it is ``2(a+b)``, so its LSB is half an input LSB. Samples come in order,
-one per cycle with ``out_valid`` high. ``out_block_start`` is high with m = 0. A block has exactly 192 samples with
-``out_valid`` high, but they need not be on consecutive cycles, because the transforms release the end of a block only
-as the next block enters. Flush blocks give no output. A record of N blocks gives exactly 192N samples.
+calibration and weights of unit magnitude, and with the high band unrotated (block 0, or bands in phase at both
+pilots), it is ``2(a+b)``, so its LSB is half an input LSB. Samples come in order, one per cycle with ``out_valid``
+high. ``out_block_start`` is high with m = 0. A block has exactly 192 samples with ``out_valid`` high, but they need
+not be on consecutive cycles, because the transforms release the end of a block only as the next block enters. Flush
+blocks give no output. A record of N blocks gives exactly 192N samples.
 
 ``out_sample`` changes only with ``out_valid`` high. While ``out_valid`` is low it holds the last sample, and after a
 core reset it is not specified until the first sample of the next record.
@@ -263,13 +264,16 @@ reset keeps the SRAM contents, and they hold no defined data after power-up.
      - ``PAIR_OFFSET``
      - R
      - 0x00000000
-     - [7:0] band-B frame completion minus band-A, signed core cycles
+     - [7:0] band-B frame completion minus band-A, signed core cycles. This is band B's frame end at the pins
+       minus band A's, counting a frame that starts on a falling edge one UI later, within 2 cycles.
    * - 0x00B
      - ``FIRST_FRAME``
      - R
      - 0x00000000
-     - [15:0] F0, band A's frame count of record sample 0. Frames are numbered from 0, the first to complete
-       after the start. With idle lanes at the start, both bands lock on their frame 3 and F0 reads 4.
+     - [15:0] F0, band A's frame count of record sample 0. Frames are numbered from 0, the first to begin after
+       the record is armed. A frame that begins at the pins after the start's ``reg_ack`` rises is counted, and one
+       that began 20 ns or more before it is not. With idle lanes at the start, both bands lock on their frame 3 and
+       F0 reads 4.
    * - 0x00C
      - ``BLOCK_COUNT``
      - R
@@ -421,9 +425,10 @@ with ``CLIP_COUNT`` = 0x00020006 and ``output_clip`` set.
 Tables
 ------
 
-A twiddle word holds ``{COS[i], SIN[i]}`` for entry i, both unsigned 14-bit with 1.0 = 8192, and reads back with bits
-31:28 zero. The canonical contents are ``COS[i] = round(cos(2 pi i/256)*8192)`` and
-``SIN[i] = round(sin(2 pi i/256)*8192)`` for i = 0 to 63. Both tables must be loaded before the first start.
+A twiddle word holds ``{COS[i], SIN[i]}`` for entry i, both unsigned 14-bit with 1.0 = 8192 and at most 8192 (1.0).
+Above that the output is not specified. The word reads back with bits 31:28 zero. The canonical contents are
+``COS[i] = round(cos(2 pi i/256)*8192)`` and ``SIN[i] = round(sin(2 pi i/256)*8192)`` for i = 0 to 63. Both tables
+must be loaded before the first start.
 
 A calibration row is 64 bits (CL.re [11:0], CL.im [23:12], CH.re [35:24], CH.im [47:36], WL [55:48], WH [63:56]).
 The macro has no write mask, so the port keeps one 32-bit staging register. Writing word 0 (even address) only stores
@@ -444,13 +449,14 @@ Number formats
    * - input sample
      - 10-bit two's complement
    * - ``out_sample``
-     - 12-bit two's complement, ``2(a+b)`` for unit gains
+     - 12-bit two's complement, ``2(a+b)`` for unit gains and the high band unrotated (block 0, or bands in phase
+       at both pilots)
    * - calibration CL, CH
      - signed 12-bit per component, 1.0 = 1024, range -2.0 to +1.999
    * - weights WL, WH
      - unsigned 8-bit, 1.0 = 128, range 0 to 1.992
    * - twiddle COS, SIN
-     - unsigned 14-bit, 1.0 = 8192
+     - unsigned 14-bit, 1.0 = 8192, at most 8192 (1.0), with the output not specified above that
    * - rotation phasor (internal)
      - signed 15-bit per component, 1.0 = 8192
    * - ``PHASE``
@@ -511,7 +517,8 @@ Where requests meet
        move during the flush.
    * - stop in the cycle a block's last sample is written
      - The order is free. The block either starts, and is counted and output in full, or is dropped.
-       ``BLOCK_COUNT`` after the flush tells which.
+       ``BLOCK_COUNT`` after the flush tells which. A block's last sample is written at most 15 ns after it has
+       arrived at the pins of both bands, with the forwarded clocks at 450 to 468 MHz.
    * - stop before the bands are paired
      - No block starts, the flush runs, and ``busy`` falls with ``BLOCK_COUNT`` 0.
    * - stop while idle or flushing
@@ -575,11 +582,14 @@ Performance
      - 192 samples per 256 ``core_clk`` cycles
      - to be measured
    * - block latency, last input sample at the pins to the block's first output
-     - about 3.6 blocks of the engine
+     - at most 966 ns with both bands at 720 MS/s
      - 963.5 to 964.2 ns (bench run ``test=workload``)
    * - register access, ``reg_req`` rising to ``reg_ack`` rising
      - 4 to 8 ``core_clk`` cycles
      - 6.7 ns (bench run ``test=workload``)
+   * - ``reg_req`` falling to ``reg_ack`` falling
+     - at most 4 ``core_clk`` cycles
+     - not measured
    * - stop to idle, ``reg_ack`` of the stop to ``busy`` = 0
-     - two flush blocks and the pipeline
+     - at most 1,120 ns
      - 1,110 ns (bench run ``test=workload``)

@@ -169,14 +169,14 @@ Overlap assembly and pairing
 Once both bands are locked, the overlap assembly measures the offset in core cycles between the next completion of a
 band-A frame and the nearest completion of a band-B frame (B minus A, signed). It pairs each band-A frame with the
 band-B frame that completes within 5 core cycles of it and holds that pairing for the whole record. Half a frame is
-5.5 cycles, so exactly one band-B frame qualifies. Frames are numbered from 0, the first to complete after the start.
-The frame that completes a band's fourth good frame brings lock but is not itself paired, so with idle lanes at the
-start and both bands' first frames within one forwarded-clock period, both lock on their frame 3 and F0 is 4. When a
-band-B frame completes 0 to 5 cycles before a band-A frame it is preferred over one completing after it. The first
-paired band-A frame has frame count F0 and starts the
-record, so band-A sample ``8f+i`` and the paired band-B sample become record sample ``s = 8(f-F0)+i``. F0 and the
-offset are readable as ``FIRST_FRAME`` and ``PAIR_OFFSET``. The pairing rests on the ADC launching both bands' frames
-together and on the bands' skew at the pins staying under one forwarded-clock period.
+5.5 cycles, so exactly one band-B frame qualifies. Frames are numbered from 0, the first to begin after the record
+is armed. The frame that completes a band's fourth good frame brings lock but is not itself paired, so with idle
+lanes at the start and both bands' first frames within one forwarded-clock period, both lock on their frame 3 and F0
+is 4. When a band-B frame completes 0 to 5 cycles before a band-A frame it is preferred over one completing after
+it. The first paired band-A frame has frame count F0 and starts the record, so band-A sample ``8f+i`` and the paired
+band-B sample become record sample ``s = 8(f-F0)+i``. F0 and the offset are readable as ``FIRST_FRAME`` and
+``PAIR_OFFSET``. The pairing rests on the ADC launching both bands' frames together and on the bands' skew at the
+pins staying under one forwarded-clock period.
 
 Record sample s enters the engine as the complex value ``x[s] = a[s]*2^(W-11) + j*b[s]*2^(W-11)``, with a from band A
 and b from band B. Block n is ``x[192n]`` to ``x[192n+255]``.
@@ -535,12 +535,12 @@ round. Its intermediate values are averages of modulated output samples, so they
 magnitude. It saturates because the equalizer can add gain (calibration and weights up to almost 2.0) and two bands
 can add in phase, and a clipped sum is far better than a wrapped one.
 
-For calibration and weights of unit magnitude the output is ``out = 2(a + b)``, delayed by the bulk delay, in every
-allowed W, so the 12-bit output has one bit more than a single band. One full-scale band reaches half the output
-range, and two full-scale bands in phase reach it exactly. That is the headroom for the two-band sum. In the spectrum,
-one full-scale tone in one band gives ``Y'`` at half the word, so the blender has the same factor of two before
-calibration gain eats into it. Crossover weights normally sum to 1.0 at each bin, so the stitched signal keeps the
-scale of one band.
+For calibration and weights of unit magnitude, and with the high band unrotated (block 0, or bands in phase at both
+pilots), the output is ``out = 2(a + b)``, delayed by the bulk delay, in every allowed W, so the 12-bit output has
+one bit more than a single band. One full-scale band reaches half the output range, and two full-scale bands in
+phase reach it exactly. That is the headroom for the two-band sum. In the spectrum, one full-scale tone in one band
+gives ``Y'`` at half the word, so the blender has the same factor of two before calibration gain eats into it.
+Crossover weights normally sum to 1.0 at each bin, so the stitched signal keeps the scale of one band.
 
 W trades rounding noise in the forward FFT against area, and the cell estimate below is for W = 12. After the first
 synthesis W is set to the value whose cell count comes nearest 50,000. The counts were 48,371 cells at 11, 52,089 at
@@ -576,7 +576,7 @@ slot 0, and the next spectrum's slot 0 comes 256 cycles or more after this one's
 estimate is the input of the theta computation, at a distance D from the separator output. The latest pilot is
 bin 127 in slot 254, so the loop closes in the worst case when ``254 + 21 <= 256 + D``, which is D of at least 19.
 
-As a worked example take pilots 126 and 127, in slots 126 and 254, with t0 the cycle in which slot 0 of block n
+As a worked example take pilots 125 and 127, in slots 190 and 254, with t0 the cycle in which slot 0 of block n
 leaves the separator:
 
 =========================================================  ======================
