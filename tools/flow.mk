@@ -271,28 +271,28 @@ $(FINAL_TIMING)/summary.txt: $(STAMPS)/timing-final
 	cat $(@D)/*.summary
 	grep -h -A5 "^clock " $(@D)/clocks.*.txt
 
-# equivalence of the placed netlist to the RTL, with scan_en held low and the scan outputs left out
-EQUIV_DIR := $(FLOW_BUILD)/equiv
-equiv-placed: $(EQUIV_DIR)/report.json
+# equivalence of a netlist to the RTL, with scan_en held low and the scan outputs left out
+# $(1) target, $(2) netlist, $(3) the layout file that it comes with
+define equiv_rules
+$(1): $$(FLOW_BUILD)/$(1)/report.json
 
-$(STAMPS)/equiv-placed: $(FLOW_PLACED_DEF) FORCE
-	+@$(STAMP) $@ --target $(EQUIV_DIR)/report.json --text "$(GATESYN) $(EQCHECK)" \
-	  $(FLOW_PLACED_DEF) $(FLOW_BUILD)/fde_slice.placed.v $(FLOW_BUILD)/synth/stages $(FLOW_RTL) tools/equiv_netlist.py \
-	  $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
+$$(STAMPS)/$(1): $(3) FORCE
+	+@$$(STAMP) $$@ --target $$(FLOW_BUILD)/$(1)/report.json --text "$$(GATESYN) $$(EQCHECK)" \
+	  $(3) $(2) $$(FLOW_BUILD)/synth/stages $$(FLOW_RTL) tools/equiv_netlist.py $$(SYNTH_LIBS) $$(SYNTH_MACRO_LIBS)
 
-$(EQUIV_DIR)/report.json: $(STAMPS)/equiv-placed
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	$(GATESYN) ref --top fde_slice $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(FLOW_RTL) > $(EQUIV_DIR)/ref.log 2>&1
-	$(PYTHON) tools/equiv_netlist.py $(FLOW_BUILD)/fde_slice.placed.v $(EQUIV_DIR)/in/net.v fde_slice scan_out
-	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+$$(FLOW_BUILD)/$(1)/report.json: $$(STAMPS)/$(1)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)/in
+	$$(GATESYN) ref --top fde_slice $$(addprefix --lib ,$$(SYNTH_LIBS) $$(SYNTH_MACRO_LIBS)) --remove-port scan_out \
+	  --findings $$(@D)/in/ref.findings -o $$(@D)/in/ref.v $$(FLOW_RTL) > $$(@D)/ref.log 2>&1
+	$$(PYTHON) tools/equiv_netlist.py $(2) $$(@D)/in/net.v fde_slice scan_out
+	cp -r $$(FLOW_BUILD)/synth/stages $$(@D)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'fde_slice'"; \
 	  echo "verilog_design2_top: 'fde_slice'"; \
-	  echo "liberty_files: [$$(echo $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"; \
+	  echo "liberty_files: [$$$$(echo $$(SYNTH_LIBS) $$(SYNTH_MACRO_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
@@ -301,12 +301,17 @@ $(EQUIV_DIR)/report.json: $(STAMPS)/equiv-placed
 	  echo "control_rule: off"; \
 	  echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "threads: $$(FLOW_THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(FLOW_PIN) $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -8 run.log; rm -f report.json; exit 1; }
-	grep -o "Verdict: [A-Z-]*" $(EQUIV_DIR)/run.log
+	  echo "log_file: eqcheck.log"; } > $$(@D)/job.yaml
+	cd $$$$(realpath $$(@D)) && $$(FLOW_PIN) $$(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -8 run.log; rm -f report.json; exit 1; }
+	grep -o "Verdict: [A-Z-]*" $$(@D)/run.log
+endef
+
+.PHONY: equiv-final
+$(eval $(call equiv_rules,equiv-placed,$(FLOW_BUILD)/fde_slice.placed.v,$(FLOW_PLACED_DEF)))
+$(eval $(call equiv_rules,equiv-final,$(FLOW_FINAL)/fde_slice.v,$(FLOW_FINAL)/fde_slice.def))
 
 # The routed layout, build/flow/final/fde_slice.def or an ECO's, is checked by setting the DEF.
 FLOORPLAN_CHECK_DEF ?= $(FLOW_PLACED_DEF)
