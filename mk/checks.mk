@@ -181,7 +181,7 @@ lane-record: $(CHECK_DEF) $(CHECK_SPEF) $(LANE_SCRIPTS)
 # The whole sign-off and every own check on the routed layout, and the checks against the earlier releases.
 # Each check runs even after another has failed, so that the summary shows them all.
 SIGNOFF_STEPS := check-cells check-floorplan scan-shift x-check check-clocks:SS check-clocks:FF lane-report \
-  check-abstract check-model check-lef equiv-release
+  check-abstract check-model check-lef equiv-final
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 SIGNOFF_SETTINGS := FLOORPLAN_CHECK_DEF=$(CHECK_DEF) CELLS_DEF=$(CHECK_DEF)
 SIGNOFF_SUMMARY := $(CHECKS)/signoff_summary.txt
