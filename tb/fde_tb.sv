@@ -659,6 +659,7 @@ module fde_tb;
   int  candidate;
   int  first_frame;
   int  pair_offset;
+  int  expected_first_frame;
 
   // Clip bits read set during the record, which must still be set at its end; whether the bench cleared
   // them during the record; whether the end-of-record check leaves them set for the next step.
@@ -667,6 +668,7 @@ module fde_tb;
   bit         keep_clip_bits;
 
   initial begin
+    expected_first_frame = FIRST_PAIRED_FRAME;
     clip_seen = 2'b00;
     clip_cleared = 1'b0;
     keep_clip_bits = 1'b0;
@@ -766,9 +768,9 @@ module fde_tb;
     else
       fail($sformatf("FIRST_FRAME %0d is outside the model's candidates %0d to %0d", first_frame,
                      first_candidate, first_candidate + candidates - 1));
-    if (first_frame != FIRST_PAIRED_FRAME)
+    if (first_frame != expected_first_frame)
       fail($sformatf("FIRST_FRAME %0d, expected band A's frame %0d, the first to complete after both bands locked",
-                     first_frame, FIRST_PAIRED_FRAME));
+                     first_frame, expected_first_frame));
     $display("paired: FIRST_FRAME %0d, PAIR_OFFSET %0d", first_frame, pair_offset);
   endtask
 
@@ -836,7 +838,7 @@ module fde_tb;
       fail($sformatf("%s: %0d of %0d output samples differ from the model", what, mismatches, seen_count));
     else
       $display("%s: %0d output samples in %0d blocks match the model (candidate F0 %0d)", what, seen_count,
-               blocks_seen, first_frame);
+               blocks_seen, first_candidate + candidate);
     check_clip_status(started, what);
   endtask
 
@@ -1691,6 +1693,80 @@ module fde_tb;
     check_lock_count(1'b1);
   endtask
 
+  // One record with a frame-lane pattern on one frame of the chosen bands and 1111100000 on every other frame.
+  // FIRST_FRAME must read paired_frame, and the output must start with band A's frame record_frame as the
+  // sender numbers it.
+  task automatic pattern_record(string what, bit on_a, bit on_b, int frame, logic [9:0] pattern, bit a_falling,
+                                bit b_falling, real skew_ns, int paired_frame, int record_frame);
+    int started;
+    string label;
+    label = $sformatf("%s, pattern %b, band A %s, band B %s", what, pattern, edge_kind(a_falling),
+                      edge_kind(b_falling));
+    band_a.pattern_frame = on_a ? frame : -1;
+    band_b.pattern_frame = on_b ? frame : -1;
+    band_a.frame_pattern = pattern;
+    band_b.frame_pattern = pattern;
+    expected_first_frame = paired_frame;
+
+    align_skew(a_falling, b_falling, skew_ns);
+    arm_record();
+    start_frames(a_falling, b_falling, skew_ns);
+    wait_paired();
+
+    // The output is compared with the frame that the lock rule gives, whatever FIRST_FRAME reads.
+    if (record_frame < first_candidate || record_frame >= first_candidate + candidates)
+      fail($sformatf("%s: the model has no candidate for band A's frame %0d", label, record_frame));
+    else if (candidate >= 0)
+      candidate = record_frame - first_candidate;
+
+    stop_record(1, started);
+    wait_idle(6000.0);
+    check_outputs(started, label);
+    check_clean_status(label);
+    accept_outputs = 1'b0;
+    stop_frames();
+
+    band_a.pattern_frame = -1;
+    band_b.pattern_frame = -1;
+    expected_first_frame = FIRST_PAIRED_FRAME;
+  endtask
+
+  // A bad frame 2 on one band, on either edge of its forwarded clock. The hunt must find frame 3, so that
+  // frames 3 to 6 lock that band and band A's frame 7 starts the record. Frame 6 brings the lock and is not
+  // paired, so band A's frame 6 is not paired either.
+  task automatic test_lock_search();
+    logic [9:0] patterns [3];
+    patterns = '{10'b1111000000, 10'b0000000000, 10'b1011100000};
+    load_case("impulse");
+    apply_config(1'b0);
+
+    foreach (patterns[i]) begin
+      pattern_record("band B frame 2 bad", 1'b0, 1'b1, 2, patterns[i], 1'b0, 1'b1, 0.85 * rx_period, 7, 7);
+      pattern_record("band B frame 2 bad", 1'b0, 1'b1, 2, patterns[i], 1'b1, 1'b0, -0.4 * rx_period, 7, 7);
+    end
+    foreach (patterns[i]) begin
+      pattern_record("band A frame 2 bad", 1'b1, 1'b0, 2, patterns[i], 1'b1, 1'b0, 0.3, 7, 7);
+      pattern_record("band A frame 2 bad", 1'b1, 1'b0, 2, patterns[i], 1'b0, 1'b1, -0.85 * rx_period, 7, 7);
+    end
+  endtask
+
+  // Frame 0 of both bands starts with one to four idle UIs, so it has no frame start and is not counted.
+  // The sender's frame 1 is frame 0 of the count, its frames 1 to 4 lock, and its frame 5 starts the record
+  // with FIRST_FRAME 4.
+  task automatic test_partial_frame();
+    logic [9:0] patterns [4];
+    patterns = '{10'b0111100000, 10'b0011100000, 10'b0001100000, 10'b0000100000};
+    load_case("impulse");
+    apply_config(1'b0);
+
+    foreach (patterns[i]) begin
+      pattern_record("partial frame 0", 1'b1, 1'b1, 0, patterns[i], 1'b0, 1'b0, 0.3, 4, 5);
+      pattern_record("partial frame 0", 1'b1, 1'b1, 0, patterns[i], 1'b1, 1'b1, -0.6 * rx_period, 4, 5);
+    end
+    pattern_record("partial frame 0", 1'b1, 1'b1, 0, patterns[0], 1'b1, 1'b0, 0.85 * rx_period, 4, 5);
+    pattern_record("partial frame 0", 1'b1, 1'b1, 0, patterns[3], 1'b0, 1'b1, 0.4 * rx_period, 4, 5);
+  endtask
+
   // bursts of frames on one band, the other band idle
   function automatic longint burst_edge(bit band_is_b, real after_ns);
     if (band_is_b)
@@ -2330,6 +2406,10 @@ module fde_tb;
       end
       "framing":
         test_framing();
+      "lock_search":
+        test_lock_search();
+      "partial_frame":
+        test_partial_frame();
       "fullscale":
         test_fullscale();
       "stop_flush":

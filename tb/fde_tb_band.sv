@@ -28,6 +28,10 @@ module fde_tb_band (
   int    disturb_frame;
   int    lead_frames;
 
+  // frame lane of one frame, UI 0 in bit 9
+  int    pattern_frame;
+  logic [9:0] frame_pattern;
+
   initial begin
     clk = 1'b0;
     data = '0;
@@ -46,6 +50,8 @@ module fde_tb_band (
     ui = 0;
     disturb_frame = -1;
     lead_frames = 0;
+    pattern_frame = -1;
+    frame_pattern = 10'b1111100000;
   end
 
   function automatic real edge_time(longint n);
@@ -149,6 +155,8 @@ module fde_tb_band (
     end
     data = bits;
     frame = (ui < 5);
+    if (frame_index == pattern_frame)
+      frame = frame_pattern[9 - ui];
     if (disturb_frame >= 0 && frame_index == disturb_frame && ui == 7)
       frame = 1'b1;
 
