@@ -29,6 +29,7 @@ test-model:
 test-units:
 	tests/unit/fft/run.sh 12
 	$(MAKE) -C tests/unit/freq all
+	$(MAKE) -C tests/unit/freq WORD_BITS=14 output output_limit
 	tests/unit/front/run.sh
 	tests/unit/clip/run.sh
 

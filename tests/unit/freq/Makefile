@@ -27,7 +27,7 @@ SOURCES := $(PACKAGE) \
   $(RTL)/fde_pilot_tracker.sv \
   $(RTL)/fde_output.sv
 
-BENCHES := separator phasor vector output tracker blender_identity blender_random blender_saturating chain
+BENCHES := separator phasor vector output output_limit tracker blender_identity blender_random blender_saturating chain
 
 .PHONY: all $(BENCHES)
 all: $(BENCHES)
@@ -43,7 +43,7 @@ $(BUILD)/obj_$(1)/Vtb_$(1): tb_$(1).sv $(SOURCES)
 	  --top-module tb_$(1) -Mdir $(BUILD)/obj_$(1) $(SOURCES) $$<
 endef
 
-$(foreach name,separator phasor vector output tracker blender chain,$(eval $(call build,$(name))))
+$(foreach name,separator phasor vector output output_limit tracker blender chain,$(eval $(call build,$(name))))
 
 define bench
 $(1): $(BUILD)/obj_$(2)/Vtb_$(2)
@@ -60,3 +60,8 @@ $(eval $(call bench,blender_identity,blender,blender --table identity))
 $(eval $(call bench,blender_random,blender,blender --table random))
 $(eval $(call bench,blender_saturating,blender,blender --table saturating))
 $(eval $(call bench,chain,chain,chain))
+
+# directed, without vectors; a run that ends before its verdict fails
+output_limit: $(BUILD)/obj_output_limit/Vtb_output_limit
+	$< > $(BUILD)/output_limit.log 2>&1; status=$$?; grep -E "^(PASS|ERROR|W=)|%Error" $(BUILD)/output_limit.log; \
+	  [ $$status -eq 0 ] && grep -q "^PASS" $(BUILD)/output_limit.log
