@@ -4,8 +4,8 @@ import numpy as np
 import pytest
 
 from model.fde_model import (BLOCK, KEPT, OVERLAP, BlendResult, BlockClip, ClipStatus, add_clip_count, blend,
-                             block_clip, fft_inverse, new_stats, output_limits, output_sample, process_block,
-                             record_clip, record_samples, run_slice, tracker_update, word_limits)
+                             block_clip, fft_inverse, new_stats, output_limits, output_sample, output_stage,
+                             process_block, record_clip, record_samples, run_slice, tracker_update, word_limits)
 from model.make_cases import BUILDERS, CANDIDATES, FIRST_CANDIDATE, package_word_bits
 from test_cases import CASES, read_hex
 
@@ -52,6 +52,36 @@ def test_limits():
     assert word_limits(11) == (-1024, 1023)
     assert output_limits(11) == (-2048, 2046)
     assert output_limits(12) == (-2048, 2047)
+
+
+def test_limits_above_twelve_bits():
+    # Rounding to 12 bits takes several words to each end of the output range.
+    assert output_limits(13) == output_limits(14) == (-2048, 2047)
+    words = range(-(1 << 13), 1 << 13)
+    assert [re for re in words if output_sample(re, 14) in output_limits(14)] == [
+        -8192, -8191, 8186, 8187, 8188, 8189, 8190, 8191]
+    assert [output_sample(re, 14) for re in (8185, 8186, -8190, -8191)] == [2046, 2047, -2047, -2048]
+
+
+def test_clip_count_at_fourteen_bits():
+    low, high = word_limits(14)
+    limit_words = [high, 8190, 8189, 8188, 8187, 8186, low, -8191]
+    inside_words = [8185, 8184, -8190, -8189, 0, 1, -1]
+
+    def block(kept):
+        head = [(high if p % 2 else low, high) for p in range(OVERLAP)]
+        kept = kept + inside_words * KEPT
+        return head + [(re, low) for re in kept[:KEPT]]
+
+    def kept_at_limit(kept):
+        samples = output_stage(block(kept), 14)
+        assert len(samples) == KEPT
+        return block_clip([], [], samples, 14)
+
+    blocks = [kept_at_limit(limit_words), kept_at_limit([]), kept_at_limit([-8191]),
+              kept_at_limit(inside_words + [8186])]
+    assert [clip.samples for clip in blocks] == [8, 0, 1, 1]
+    assert record_clip(blocks) == ClipStatus(0, 1, 0x0003000A)
 
 
 def test_specification_example():
