@@ -405,6 +405,17 @@ whose record gave the area another way shows "not kept".
      - n/a
      - `DRC windows of release 1.3 <drc_windows_1.3.rst>`_
 
+   * - lock-search
+     - 0bc352b
+     - routed from synthesis with release 1.3's flow; slack, electrical and power groups of sign-off
+     - +26.9
+     - 0
+     - +3.2
+     - not read
+     - not run
+     - not read
+     - `Lock search and output-range limit <lock_search.rst>`_
+
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off
    the same layout, and its placement check read 8,940 um2.
