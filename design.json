@@ -110,8 +110,6 @@
       "+test=reset_mem",
       "+test=pilot",
       "+test=framing",
-      "+test=lock_search",
-      "+test=partial_frame",
       "+test=fullscale",
       "+test=stop_flush",
       "+test=scan_clock",

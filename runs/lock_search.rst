@@ -26,14 +26,16 @@ Test                                        RTL of cce2117               RTL of 
 ==========================================  ===========================  ===========================
 bench ``test=lock_search``                  BENCH FAIL, 57 errors        BENCH PASS
 bench ``test=partial_frame``                BENCH FAIL, 100 errors       BENCH PASS
+bench ``test=framing``, with both above     BENCH FAIL, 157 errors       BENCH PASS
 unit bench ``output_limit`` at W = 14       fails (W = 13 and 14)        PASS, 12 of 960 kept at limit
 model tests (``tests/model``)               n/a                          142 passed
 ==========================================  ===========================  ===========================
 
-The two bench tests were run in the simulator with seed 1 on the mended RTL and on a copy with the deframer of
+The sign-off runs at most 12 bench runs, so the ``framing`` run also takes the lock-search and partial-frame cases,
+which stay selectable on their own. The bench tests were run in the simulator with seed 1 on the mended RTL and on a copy with the deframer of
 cce2117. On the old deframer, bands with falling-edge frames start the record a frame late after a bad frame, and
-every partial first frame gives ``FIRST_FRAME`` 5. The twelve earlier bench tests passed on the mended RTL in
-Verilator, without the two new ones. The unit bench's result on the old output stage is the one taken when it was
+every partial first frame gives ``FIRST_FRAME`` 5. The twelve bench runs passed on the mended RTL in Verilator
+before the framing run took the new cases. The unit bench's result on the old output stage is the one taken when it was
 added, at W = 11 to 14.
 
 Layout

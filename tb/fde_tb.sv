@@ -2404,8 +2404,11 @@ module fde_tb;
         apply_config(1'b0);
         full_record("pilot_reversed", 1'b0, 1'b0, 0.4, case_blocks);
       end
-      "framing":
+      "framing": begin
         test_framing();
+        test_lock_search();
+        test_partial_frame();
+      end
       "lock_search":
         test_lock_search();
       "partial_frame":
