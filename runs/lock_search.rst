@@ -58,6 +58,7 @@ standard-cell power on the window           23.80 mW      23.80 mW
 Not run
 -------
 
-The whole sign-off (``make signoff SIGNOFF_FLAGS=--release``) has not been run on this layout, so it is not signed
-off, and neither the bench in Verilator with the two new tests, the mutant draws, coverage, DRC, LVS nor the own
-checks of the hand-off views have been run on it.
+At commit 10d7fda sign-off's lock, design and bench groups passed in
+Verilator (``make bench``: 3, 14 and 19 items, 719.93 and 748.65 MS/s). The whole sign-off (``make signoff
+SIGNOFF_FLAGS=--release``) has not been run on this layout, so it is not signed off, and the mutant draws,
+coverage, DRC, LVS, the planted faults and the own checks of the hand-off views have not been run on it.
