@@ -26,7 +26,7 @@ build_bench receiver tb_receiver $common rtl/fde_sync.sv $receive tests/unit/fro
 build_bench receiver_jitter tb_receiver $common $jitter $receive tests/unit/front/tb_receiver.sv
 build_bench overlap tb_overlap $common rtl/fde_sync.sv $receive $overlap tests/unit/front/tb_overlap.sv
 build_bench overlap_jitter tb_overlap $common $jitter $receive $overlap tests/unit/front/tb_overlap.sv
-build_bench regport tb_regport $common rtl/fde_sync.sv rtl/fde_regport.sv tests/unit/front/tb_regport.sv
+build_bench regport tb_regport $common rtl/fde_sync.sv rtl/fde_clip_status.sv rtl/fde_regport.sv tests/unit/front/tb_regport.sv
 build_bench capture_bus tb_capture_bus $common rtl/fde_capture_bus.sv tests/unit/front/tb_capture_bus.sv
 
 runs=$build/runs.txt

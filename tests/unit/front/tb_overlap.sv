@@ -347,8 +347,8 @@ module tb_overlap;
       end else begin
         element_index = 192 * block_index + position;
         if (block_index == 0 && position < 8) begin
-          first_a[10 * position +: 10] = out_re[10:1];
-          first_b[10 * position +: 10] = out_im[10:1];
+          first_a[10 * position +: 10] = 10'(out_re >>> (W - 11));
+          first_b[10 * position +: 10] = 10'(out_im >>> (W - 11));
           if (position == 7) begin
             first_sent = find_frame(0, first_a);
             if (first_sent < 0)
