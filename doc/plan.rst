@@ -831,9 +831,10 @@ netlists against the vectors it writes. The bench runs are:
    * - ``test=framing``
      - both lock orders, bands skewed up to one forwarded-clock period, frames on either edge, band B one frame
        ahead in count, a frame-lane disturbance, no lock after three good frames and lock on the fourth for each band;
-       a bad frame on either band with frames on either edge, and a partial first frame of one to four idle UIs,
-       each with ``FIRST_FRAME`` and the record's first sample (also ``test=lock_search`` and
-       ``test=partial_frame`` alone)
+       a bad frame on either band with frames on either edge, a partial first frame of one to four idle UIs, and
+       a one-UI slip of either band's frames from falling to rising edges before lock, each with ``FIRST_FRAME``
+       and the record's first sample (also ``test=lock_search``, ``test=partial_frame`` and ``test=frame_slip``
+       alone)
    * - ``test=fullscale``
      - full-scale tones and DC and Nyquist content, saturation against the model
    * - ``test=stop_flush``

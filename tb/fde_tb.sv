@@ -1767,6 +1767,30 @@ module fde_tb;
     pattern_record("partial frame 0", 1'b1, 1'b1, 0, patterns[3], 1'b0, 1'b1, 0.4 * rx_period, 4, 5);
   endtask
 
+  // One band sends an idle UI between its frames 1 and 2, which start on falling edges before it and on rising
+  // edges after it. The deframer follows a bad frame made of that UI and frame 2's first nine UIs, and the hunt
+  // must find frame 2 in the word where that one ends. Frames 2 to 5 lock the band, and the bad frame is no frame
+  // of the sender, so it is not counted and band A's frame 6 starts the record with FIRST_FRAME 6. FIRST_FRAME is
+  // band A's count, so a band-B slip shows only in the later lock.
+  task automatic test_frame_slip();
+    logic [9:0] good;
+    good = 10'b1111100000;
+    load_case("impulse");
+    apply_config(1'b0);
+
+    // band A slips
+    band_a.slip_frame = 1;
+    pattern_record("band A slip after frame 1", 1'b0, 1'b0, 0, good, 1'b1, 1'b0, 0.3, 6, 6);
+    pattern_record("band A slip after frame 1", 1'b0, 1'b0, 0, good, 1'b1, 1'b1, -0.85 * rx_period, 6, 6);
+    band_a.slip_frame = -1;
+
+    // band B slips
+    band_b.slip_frame = 1;
+    pattern_record("band B slip after frame 1", 1'b0, 1'b0, 0, good, 1'b0, 1'b1, 0.85 * rx_period, 6, 6);
+    pattern_record("band B slip after frame 1", 1'b0, 1'b0, 0, good, 1'b1, 1'b1, -0.4 * rx_period, 6, 6);
+    band_b.slip_frame = -1;
+  endtask
+
   // bursts of frames on one band, the other band idle
   function automatic longint burst_edge(bit band_is_b, real after_ns);
     if (band_is_b)
@@ -2408,11 +2432,14 @@ module fde_tb;
         test_framing();
         test_lock_search();
         test_partial_frame();
+        test_frame_slip();
       end
       "lock_search":
         test_lock_search();
       "partial_frame":
         test_partial_frame();
+      "frame_slip":
+        test_frame_slip();
       "fullscale":
         test_fullscale();
       "stop_flush":

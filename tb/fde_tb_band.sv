@@ -27,6 +27,8 @@ module fde_tb_band (
   int    ui;
   int    disturb_frame;
   int    lead_frames;
+  int    slip_frame;
+  bit    slip_pending;
 
   // frame lane of one frame, UI 0 in bit 9
   int    pattern_frame;
@@ -50,6 +52,8 @@ module fde_tb_band (
     ui = 0;
     disturb_frame = -1;
     lead_frames = 0;
+    slip_frame = -1;
+    slip_pending = 1'b0;
     pattern_frame = -1;
     frame_pattern = 10'b1111100000;
   end
@@ -140,11 +144,21 @@ module fde_tb_band (
       start_pending = 1'b0;
       frame_index = -lead_frames;
       ui = 0;
+      slip_pending = 1'b0;
     end
 
     if (!sending) begin
       data = '0;
       frame = 1'b0;
+      return;
+    end
+
+    // One idle UI after frame slip_frame moves every later frame a UI later. It drives the data lanes high, a
+    // value that idle lanes never have.
+    if (slip_pending) begin
+      data = '1;
+      frame = 1'b0;
+      slip_pending = 1'b0;
       return;
     end
 
@@ -163,6 +177,7 @@ module fde_tb_band (
     ui++;
     if (ui == 10) begin
       ui = 0;
+      slip_pending = slip_frame >= 0 && frame_index == slip_frame;
       frame_index++;
       if (stop_pending || frame_index == frame_limit) begin
         sending = 1'b0;
