@@ -5,8 +5,9 @@
 // has completed and is the first of the four good frames that lock. From there the deframer follows frames of
 // 10 UI, realigned by one UI when they start on a falling edge, so that every frame covers five aligned words.
 // Each followed frame's frame lane must read 1111100000. The first bad one drops lock and restarts the hunt,
-// which still finds a frame that starts in the second UI of the word where the bad one ends. The frame count
-// counts every frame found or followed since the record was armed.
+// which still finds a frame that completes in the second UI of the word where the bad one ends. The frame count
+// counts every frame found or followed since the record was armed, except a followed frame that ends bad while
+// a found frame takes its last nine UIs.
 module fde_deframer (
   input  logic        core_clk,
   input  logic        rst,
@@ -47,7 +48,6 @@ module fde_deframer (
   logic        frame_bad_end;
   logic        found_after_bad;
   logic [15:0] frame_count_one;
-  logic [15:0] frame_count_two;
 
   assign first_ui = word[17:9];
   assign second_ui = word[8:0];
@@ -81,12 +81,12 @@ module fde_deframer (
   assign frame_end = word_valid && in_frame && word_phase == 3'd4;
   assign emit = frame_end && locked && frame_good_next;
 
-  // A followed frame that ends bad in the first UI of a word leaves the word's second UI to the hunt.
+  // A followed frame that ends bad in the first UI of a word leaves the word's second UI to the hunt. A frame
+  // found there starts one UI after the followed one, so only the found frame is counted.
   assign frame_bad_end = frame_end && !frame_good_next;
   assign found_after_bad = frame_bad_end && align && found_second;
 
   assign frame_count_one = (frame_count == 16'hffff) ? 16'hffff : frame_count + 16'd1;
-  assign frame_count_two = (frame_count >= 16'hfffe) ? 16'hffff : frame_count + 16'd2;
 
   always_ff @(posedge core_clk) begin
     if (rst)
@@ -121,22 +121,19 @@ module fde_deframer (
         frame_good <= frame_good_next;
         if (word_phase == 3'd4) begin
           phase <= 3'd0;
+          frame_count <= frame_count_one;
           if (found_after_bad) begin
             align <= 1'b0;
             good_frames <= 2'd1;
             locked <= 1'b0;
-            frame_count <= frame_count_two;
-          end else begin
-            frame_count <= frame_count_one;
-            if (!frame_good_next) begin
-              hunting <= 1'b1;
-              locked <= 1'b0;
-              good_frames <= 2'd0;
-            end else if (!locked) begin
-              good_frames <= good_frames + 2'd1;
-              if (good_frames == 2'd3)
-                locked <= 1'b1;
-            end
+          end else if (!frame_good_next) begin
+            hunting <= 1'b1;
+            locked <= 1'b0;
+            good_frames <= 2'd0;
+          end else if (!locked) begin
+            good_frames <= good_frames + 2'd1;
+            if (good_frames == 2'd3)
+              locked <= 1'b1;
           end
         end else begin
           phase <= word_phase + 3'd1;
