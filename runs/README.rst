@@ -404,17 +404,27 @@ whose record gave the area another way shows "not kept".
      - 0
      - n/a
      - `DRC windows of release 1.3 <drc_windows_1.3.rst>`_
-
    * - lock-search
      - 0bc352b
-     - routed from synthesis with release 1.3's flow; slack, electrical and power groups of sign-off
+     - routed from synthesis with release 1.3's flow; whole release run at 31eddea, superseded
      - +26.9
      - 0
      - +3.2
      - not read
-     - not run
-     - not read
+     - 0
+     - 8,670
      - `Lock search and output-range limit <lock_search.rst>`_
+   * - release-1.4
+     - 8c07980
+     - routed from synthesis with release 1.3's flow; whole release run with ``--release`` on a fresh clone,
+       releases 1.0 to 1.3 rebuilt
+     - +28.0
+     - 0
+     - +2.9
+     - 43 edges
+     - 0
+     - 8,684
+     - `Release 1.4 <release_1.4.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off

@@ -1,8 +1,11 @@
 Lock search and output-range limit
 ==================================
 
-Two faults of release 1.3's RTL were mended in commit 0bc352b, and the mended sources were laid out once from
-synthesis with release 1.3's floorplan, constraints and flow.
+Two faults of release 1.3's RTL were mended in commit 0bc352b. The first layout of those sources passed the whole
+release sign-off, but its coverage showed that one new branch of the deframer was never taken, and reasoning about
+that branch found a third fault, in the mend itself. Commit ecef414 mended it, and its sources were laid out once
+from synthesis with release 1.3's floorplan, constraints and flow. That layout is release 1.4 (run record
+"Release 1.4").
 
 Faults
 ------
@@ -18,47 +21,56 @@ in which a followed frame ends bad.
 At ``WORD_BITS`` above 12 the output stage compared the word with its own limits, while several words round and
 saturate to 2047 and -2048. The compare is now on the 12-bit sample there. At W = 11 the function is unchanged.
 
+The branch that coverage left untaken finds a frame that completes in the second UI of the word where a followed
+falling-edge frame ends bad. Such a frame starts one UI after the followed one and holds its last nine UIs, so the
+followed window is not a frame of the sender. Commit 0bc352b counted both, so a one-UI slip of band A's frames
+before lock gave ``FIRST_FRAME`` 7 while the record started at frame 6, which is the kind of fault the first mend
+was for. Commit ecef414 counts only the found frame.
+
 Tests
 -----
 
-==========================================  ===========================  ===========================
-Test                                        RTL of cce2117               RTL of 0bc352b
-==========================================  ===========================  ===========================
-bench ``test=lock_search``                  BENCH FAIL, 57 errors        BENCH PASS
-bench ``test=partial_frame``                BENCH FAIL, 100 errors       BENCH PASS
-bench ``test=framing``, with both above     BENCH FAIL, 157 errors       BENCH PASS
-unit bench ``output_limit`` at W = 14       fails (W = 13 and 14)        PASS, 12 of 960 kept at limit
-model tests (``tests/model``)               n/a                          142 passed
-==========================================  ===========================  ===========================
+The bench tests were run in the simulator with seed 1 on the bench of ecef414, in copies of the tree whose deframer
+came from each commit.
 
-The sign-off runs at most 12 bench runs, so the ``framing`` run also takes the lock-search and partial-frame cases,
-which stay selectable on their own. The bench tests were run in the simulator with seed 1 on the mended RTL and on a copy with the deframer of
-cce2117. On the old deframer, bands with falling-edge frames start the record a frame late after a bad frame, and
-every partial first frame gives ``FIRST_FRAME`` 5. The twelve bench runs passed on the mended RTL in Verilator
-before the framing run took the new cases. The unit bench's result on the old output stage is the one taken when it was
-added, at W = 11 to 14.
+==========================================  =====================  =====================  ============
+Test                                        Release 1.3's RTL      0bc352b                ecef414
+==========================================  =====================  =====================  ============
+bench ``test=lock_search``                  BENCH FAIL, 57 errors  BENCH PASS             BENCH PASS
+bench ``test=partial_frame``                BENCH FAIL, 100 errors BENCH PASS             BENCH PASS
+bench ``test=frame_slip``                   BENCH FAIL, 40 errors  BENCH FAIL, 2 errors   BENCH PASS
+bench ``test=framing``, with all three      BENCH FAIL, 197 errors BENCH FAIL, 2 errors   BENCH PASS
+unit bench ``output_limit`` at W = 14       fails (W = 13 and 14)  PASS                   PASS
+==========================================  =====================  =====================  ============
 
-Layout
-------
+The sign-off runs at most 12 bench runs, so the ``framing`` run also takes the lock-search, partial-frame and slip
+cases, which stay selectable on their own. On release 1.3's deframer, bands with falling-edge frames start the
+record a frame late after a bad frame, and every partial first frame gives ``FIRST_FRAME`` 5. On 0bc352b's, the two
+band-A slips read ``FIRST_FRAME`` 7 where 6 is right, and their output data matched frame 6. The two band-B slips
+pass on both, because band B's count reaches no port, so they check only the later lock and the pairing. The
+unit bench's result on the old output stage is the one taken when it was added, at W = 11 to 14. The model tests
+(``tests/model``) passed, 142 of 142.
 
-``make final`` at commit 0bc352b (flow settings of release 1.3, 4 threads) gave a DEF with sha256 56b8762f90bc...
-``signoff run --only slack,electrical,power`` on it passed all three groups:
-
-==========================================  ============  ============
-Figure                                      Release 1.3   0bc352b
-==========================================  ============  ============
-setup slack, func, SS                       +28.3 ps      +26.9 ps
-hold slack, FF                              +4.1 ps       +3.2 ps
-power on the streaming window               40.15 mW      40.14 mW
-standard-cell power on the window           23.80 mW      23.80 mW
-==========================================  ============  ============
-
-``make equiv-final`` proved the routed netlist equivalent to the mended RTL (verdict EQUIVALENT).
-
-Not run
+Layouts
 -------
 
-At commit 10d7fda sign-off's lock, design and bench groups passed in
-Verilator (``make bench``: 3, 14 and 19 items, 719.93 and 748.65 MS/s). The whole sign-off (``make signoff
-SIGNOFF_FLAGS=--release``) has not been run on this layout, so it is not signed off, and the mutant draws,
-coverage, DRC, LVS, the planted faults and the own checks of the hand-off views have not been run on it.
+Both layouts came from ``make final`` with release 1.3's flow settings at 4 threads.
+
+==========================================  ============  ==================  ==================
+Figure                                      Release 1.3   0bc352b             ecef414 (1.4)
+==========================================  ============  ==================  ==================
+DEF sha256                                  ccc041766c68  56b8762f90bc        4101a001ec21
+synthesized cells                           48,924        49,379              49,522
+setup slack, func, SS                       +28.3 ps      +26.9 ps            +28.0 ps
+hold slack, FF                              +4.1 ps       +3.2 ps             +2.9 ps
+power on the streaming window               40.15 mW      40.14 mW            40.15 mW
+standard-cell power on the window           23.80 mW      23.80 mW            23.80 mW
+cell area                                   8,640.8 um2   8,670.3 um2         8,683.8 um2
+global-route edges over capacity            34            not read            43
+==========================================  ============  ==================  ==================
+
+The layout of 0bc352b went through one whole ``make signoff SIGNOFF_FLAGS=--release`` at commit 31eddea, which gave
+``SIGNOFF PASS fde_slice: 30 passed``, and every own check passed. Its coverage was 99.1% of lines and 98.7% of
+branches, and ``rtl/fde_deframer.sv:124`` (``if (found_after_bad)``) was among the 11 lines and 7 branches left
+uncovered. That run is superseded and its figures are not release figures. The layout of ecef414 went through its
+own release run (run record "Release 1.4").
