@@ -13,6 +13,26 @@ each names the commit whose layout it describes. After a layout is rebuilt, ``ma
 ``make check-clocks CORNER=FF`` are run and then ``make integration-tables``, which fails rather than write a table
 from a missing or stale input.
 
+Release 1.4
+===========
+
+Release 1.4 mends two faults of release 1.3's RTL and is a new layout of the mended sources with release 1.3's
+floorplan, constraints and flow. For the chip:
+
+- The deframers find every frame start of the frame rule, also after a bad frame, inside a partial first frame and
+  after a one-UI slip, so ``FIRST_FRAME`` names the frame of record sample 0 in those cases too. With idle lanes at
+  the start it still reads 4.
+- At ``WORD_BITS`` 13 and 14, ``CLIP_COUNT`` and ``output_clip`` count every kept sample at the limit of the output
+  range. The block is built at W = 11, where nothing changes.
+- The outline, the pins, their order and the supply pins are unchanged, and the LEF is byte for byte release 1.0's
+  (``make check-lef``). The register map is unchanged. The routed netlist is proved equivalent to the RTL with scan
+  held off (run record "Release 1.4").
+- Placement, clock trees and routing are new, so the timing views, netlist, SPEF, SDC and the per-lane report must
+  replace 1.3's. The ``core_clk`` insertion at the latest register is 269.8 ps at SS (1.3: 264.9 ps), ``mem_clk``
+  stays at 300 ps +/- 40 ps and the forwarded clocks under 150 ps.
+- Power on the streaming window is 40.15 mW at SS, as in release 1.3. The scan chains hold 11,495 flops, still in
+  16 chains, with 946 shift cycles.
+
 Release 1.3
 ===========
 
@@ -299,8 +319,8 @@ south in pairs, over M8 straps that run east to west at the same pitch.
 
 The specification holds static IR drop within 3% per rail at SS, 18.9 mV at 0.63 V. In a hierarchy the levels share
 that limit, because their drops add. The block's own drop, from its M9 pins to its cells and SRAMs, was 1.54% (9.7
-mV) on VDD and 1.77% (11.2 mV) on VSS in the release 1.3 sign-off (run record "Release 1.3"), with the activity of the
-workload's streaming window, where blocks flow without pause. That leaves the chip 1.23% (7.7 mV) per rail from its
+mV) on VDD and 1.78% (11.2 mV) on VSS in the release 1.4 sign-off (run record "Release 1.4"), with the activity of the
+workload's streaming window, where blocks flow without pause. That leaves the chip 1.22% (7.7 mV) per rail from its
 supply to the block's pins, at the same activity and corner. The block drew 40.15 mW at SS on that window, about 64
 mA at 0.63 V, of which the ten SRAMs were 16.35 mW and the standard cells 23.80 mW (release 1.2 on the same window:
 42.27 mW and 25.92 mW). The SRAM figures rest on their Liberty views and the specified 1.5 mW each, so the block's
@@ -349,11 +369,12 @@ alone by its path. Release 1.0's to 1.2's layouts are built from their own commi
      - per-lane data-to-clock arrival at the capture flops, at SS and FF
      - ``make build/handoff/fde_slice_lanes.txt``
 
-``make check-model`` compares each view with the flat routed block, port group by port group, and in the release 1.3
-run (run record "Release 1.3") every one of the 80 rows agreed within 2 ps, the largest difference being 1.7 ps (the
-model pessimistic, ``reg_in`` setup at FF). Hold agrees within 0.8 ps, and within 0.1 ps on the optimistic side.
-Setup stays up to 1.5 ps optimistic from the receive lanes at SS and up to 1.4 ps to the outputs (``cap_out`` in
-shift mode), so the chip keeps 1.5 ps of setup margin at the block's inputs and outputs when it times from the views.
+``make check-model`` compares each view with the flat routed block, port group by port group, and in the release 1.4
+run (run record "Release 1.4") every one of the 80 rows agreed within 2 ps, the largest difference being 1.6 ps (the
+model pessimistic, ``reg_in`` setup at FF). Hold agrees within 1.0 ps, and within 0.1 ps on the optimistic side.
+Setup stays up to 1.5 ps optimistic from the inputs at SS (``rxa`` lanes and ``cap_in``) and up to 1.3 ps to the
+outputs (``cap_out``), so the chip keeps 1.5 ps of setup margin at the block's inputs and outputs when it times from
+the views.
 
 The Liberty views model the block from its ports and leave out the paths inside it. The chip reads each late view
 with ``read_liberty -max`` and its early view with ``read_liberty -min``, and sets a derate of 1.0 on the block's
@@ -364,4 +385,4 @@ the netlist and the SPEF instead. At each release the per-lane report is committ
 named by the commit of the layout it measures. For release 1.0 it is `runs/lanes_ec576a1.txt
 <../runs/lanes_ec576a1.txt>`_ and for release 1.1 `runs/lanes_dd58a86.txt <../runs/lanes_dd58a86.txt>`_, which give
 every lane's data-to-clock arrival at SS and FF. The ECO does not touch the receive lanes, and those two reports agree.
-Release 1.2's and 1.3's lanes are routed anew, and their reports are named in their run records.
+Release 1.2's to 1.4's lanes are routed anew, and their reports are named in their run records.
