@@ -425,6 +425,16 @@ whose record gave the area another way shows "not kept".
      - 0
      - 8,684
      - `Release 1.4 <release_1.4.rst>`_
+   * - drc-1.4
+     - 8c07980
+     - DRC, 32 seeds on release 1.4's layout besides the default draw, two of them chosen by probing 11 seeds
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `DRC windows of release 1.4 <drc_windows_1.4.rst>`_
 
 .. [#routed] The record of that run gives 11,854 um2 with the SRAMs (2,797.3 um2) and the 4,001 taps (116.7 um2)
    included. Commit d2550c0 changed only the SRAM views that sign-off reads, so the release-d2550c0 run signed off

@@ -110,8 +110,8 @@ netlist from four start states. The register proof left 925 of 35,746 compare po
 The faults check caught all 15 faults of the configuration, on release 1.4's views where a fault damages a view.
 
 The release draw checked 49 of the die's 242 windows of the DRC deck with no violation, beside 28,579 markers in
-13 rules that stock blocks break too. Further draws on this layout are in the run record "DRC windows of release
-1.4".
+13 rules that stock blocks break too. 32 draws of other seeds on the release layout, two of them chosen by probing
+this layout, checked the other 193 windows, all clean (run record "DRC windows of release 1.4").
 
 What failed or went unchecked
 -----------------------------
@@ -123,7 +123,8 @@ What failed or went unchecked
   correlation of release 1.2 and the routed repair margin").
 - The synthesized netlist takes 51.9% of the fixed core, and the floorplan step stops above 52%, so about 20 um2
   of further cells would stop it.
-- The DRC deck reads 49 of the 242 windows a draw. The SRAMs are black boxes in DRC and LVS.
+- The DRC deck reads 49 of the 242 windows a draw, so the release draw left 193 unchecked. 32 further draws on the
+  release layout checked all 242, with 0 violations. The SRAMs are black boxes in DRC and LVS.
 - The mutant draw is the default one, which passes with no margin over all modules (26 of 30). The ``--seed 1``
   and ``--seed 2`` draws were not run on this RTL.
 - Equivalence and the register proof compare with ``scan_en`` and ``scan_mode`` low. Scan is checked by the
