@@ -107,6 +107,16 @@ The default mutant draw caught 26 of 30 over all modules (86.7%, bar 85%) and 15
 stop at 0xFFFF. The bench passed all 12 runs, and the gate simulation passed them on the synthesized and the final
 netlist from four start states. The register proof left 925 of 35,746 compare points to 20,000 random cycles.
 
+The ``--seed 1`` and ``--seed 2`` draws were run on the working tree after the release run, each as ``signoff run
+signoff/fde_slice.toml --only mutants --seed N -j 7``. Both give release 1.2's figures with release 1.2's
+survivors (run record "Limit compares, faults and mutant draws after release 1.1", section Mutant draws), so the
+mended deframer adds no survivor::
+
+  PASS  mutants      2 of 2 items passed, 438 s       (--seed 1: 26 of 30, 19 of 20; survivors 8, 14, 17, 19, 103)
+  FAIL  mutants      1 of 2 items passed, 447 s       (--seed 2: 22 of 30, 16 of 20; survivors 1, 4, 8, 18, 23,
+                                                       26, 27, 29, 90, 94, 104, 107)
+          fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+
 The faults check caught all 15 faults of the configuration, on release 1.4's views where a fault damages a view.
 
 The release draw checked 49 of the die's 242 windows of the DRC deck with no violation, beside 28,579 markers in
@@ -125,8 +135,8 @@ What failed or went unchecked
   of further cells would stop it.
 - The DRC deck reads 49 of the 242 windows a draw, so the release draw left 193 unchecked. 32 further draws on the
   release layout checked all 242, with 0 violations. The SRAMs are black boxes in DRC and LVS.
-- The mutant draw is the default one, which passes with no margin over all modules (26 of 30). The ``--seed 1``
-  and ``--seed 2`` draws were not run on this RTL.
+- The mutant draw of the release is the default one, which passes with no margin over all modules (26 of 30).
+  The ``--seed 2`` draw fails over all modules, as it has since release 1.1 (below).
 - Equivalence and the register proof compare with ``scan_en`` and ``scan_mode`` low. Scan is checked by the
   project's shift simulation, through all 16 chains of the routed netlist.
 - Power counts no glitches, and the SRAMs stand at their specified 1.5 mW.
