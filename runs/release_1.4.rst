@@ -109,8 +109,9 @@ netlist from four start states. The register proof left 925 of 35,746 compare po
 
 The ``--seed 1`` and ``--seed 2`` draws were run on the working tree after the release run, each as ``signoff run
 signoff/fde_slice.toml --only mutants --seed N -j 7``. Both give release 1.2's figures with release 1.2's
-survivors (run record "Limit compares, faults and mutant draws after release 1.1", section Mutant draws), so the
-mended deframer adds no survivor::
+survivors (run record "Limit compares, faults and mutant draws after release 1.1", section Mutant draws). The
+three draws hold nine mutants of the deframer, three each, and all nine were caught (by ``test=framing``,
+``test=capacity`` and ``test=reset_mem``)::
 
   PASS  mutants      2 of 2 items passed, 438 s       (--seed 1: 26 of 30, 19 of 20; survivors 8, 14, 17, 19, 103)
   FAIL  mutants      1 of 2 items passed, 447 s       (--seed 2: 22 of 30, 16 of 20; survivors 1, 4, 8, 18, 23,
