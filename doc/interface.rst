@@ -591,5 +591,5 @@ Performance
      - at most 4 ``core_clk`` cycles
      - not measured
    * - stop to idle, ``reg_ack`` of the stop to ``busy`` = 0
-     - at most 1,120 ns
+     - at most 1,140 ns
      - 1,110 ns (bench run ``test=workload``)

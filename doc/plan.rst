@@ -159,7 +159,7 @@ band's overflow flag, which reaches the core through a synchronizer.
 The deframer rebuilds the UI stream and looks for a frame start, which is a 0 to 1 transition of the frame lane
 followed by exactly five ones and five zeros. A frame can start on either edge, so the deframer realigns by one UI
 when it starts on a falling edge. When a frame completes, the deframer emits the band's eight samples. It counts
-completed frames since the record was armed, in 16 bits, saturating. It searches only while the record is armed.
+the frames that begin after the record is armed, in 16 bits, saturating. It searches only while the record is armed.
 It is locked after four consecutive frames with the pattern 1111100000, and it loses lock on the first frame with
 any other pattern.
 
